@@ -17,9 +17,28 @@ package hje_fault_pkg;
     return path.substr(path.len() - suffix.len(), path.len() - 1) == suffix;
   endfunction
 
+  // Flattening prefixes an escaped name with "u_"
+  function automatic string unprefixed(string path);
+    string result = "";
+    int    start  = 0;
+    for (int index = 0; index <= path.len(); index++) begin
+      if (index == path.len() || path[index] == ".") begin
+        string part = path.substr(start, index - 1);
+        if (part.len() > 4 && part.substr(0, 3) == "u_u_") begin
+          part = part.substr(2, part.len() - 1);
+        end
+        result = (start == 0) ? part : {result, ".", part};
+        start  = index + 1;
+      end
+    end
+    return result;
+  endfunction
+
   // A netlist keeps the partition's hierarchy in escaped names such as
   // "\u_node1/u_macro ", so the separators are made dots and the escapes
-  // dropped before the compare.
+  // dropped before the compare. A flattened netlist prefixes such a name
+  // with "u_" ("\u_u_node1.u_macro "), and no RTL instance name begins
+  // with "u_u_", so that prefix is taken off again.
   function automatic string plain_path(string path);
     string plain = "";
     foreach (path[index]) begin
@@ -29,7 +48,7 @@ package hje_fault_pkg;
         plain = {plain, path.substr(index, index)};
       end
     end
-    return plain;
+    return unprefixed(plain);
   endfunction
 
   function automatic bit is_stuck(string path);

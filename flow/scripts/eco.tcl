@@ -1,6 +1,6 @@
 # ==============================================================================
 # eco.tcl
-# Post-route slew fixes by threshold swaps
+# Post-route slew and hold fixes
 # ==============================================================================
 
 source $::env(FLOW_DIR)/scripts/load.tcl
@@ -47,14 +47,13 @@ proc slew_violators {} {
 
 set swaps [open $build/5_3_eco.swaps w]
 foreach pin_name [slew_violators] {
-  set split [string last / $pin_name]
-  set inst  [[block] findInst [string range $pin_name 0 [expr {$split - 1}]]]
-  set net   [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
-    set driver [$iterm getInst]
+  set pin [get_pins -quiet $pin_name]
+  if {[llength $pin] != 1} {
+    flow_error "slew report names $pin_name, which is not one pin"
+  }
+  set net [get_nets -of_objects $pin]
+  foreach driver_pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set driver [sta::sta_to_db_inst [get_cells -of_objects $driver_pin]]
     set master [[$driver getMaster] getName]
     if {[regsub {_ASAP7_75t_[LR]$} $master _ASAP7_75t_SL faster]} {
       puts $swaps "[$driver getName] $faster"
@@ -65,11 +64,47 @@ foreach pin_name [slew_violators] {
 close $swaps
 
 # ------------------------------------------------------------------------------
+# Hold buffers
+# ------------------------------------------------------------------------------
+# No threshold is slower than RVT, so an endpoint within the margin of its
+# hold limit at the fast corner gets a buffer ahead of its pin instead,
+# where the slow corner leaves it enough setup slack. The extraction of the
+# flow reads hold up to 1.2 ps better than sign-off (bank-07), and flat
+# timing reads a block's hold a few ps worse than the block alone.
+set hold_margin  6
+set setup_needed 60
+# The path ends of one search are gone once the next one runs, so the
+# endpoints are listed before their setup slack is looked up.
+set hold_ends {}
+foreach path_end [find_timing_paths -path_delay min -scenes fast -slack_max $hold_margin \
+                    -group_path_count 1000 -endpoint_path_count 1] {
+  lappend hold_ends [get_full_name [$path_end pin]] [expr {1e12 * [$path_end slack]}]
+}
+set holds [open $build/5_3_eco.holds w]
+foreach {name hold} $hold_ends {
+  set setup_end [find_timing_paths -path_delay max -scenes slow -to [get_pins $name]]
+  if {[llength $setup_end] == 0} {
+    set setup "no setup check"
+  } else {
+    set slack [expr {1e12 * [[lindex $setup_end 0] slack]}]
+    if {$slack < $setup_needed} {
+      puts [format "FLOW ECO hold %s %.1f ps left, setup slack %.1f ps too small" $name $hold $slack]
+      continue
+    }
+    set setup [format "setup %.1f ps" $slack]
+  }
+  puts $holds $name
+  puts [format "FLOW ECO hold buffer for %s (hold %.1f ps, %s)" $name $hold $setup]
+}
+close $holds
+
+# ------------------------------------------------------------------------------
 # Database
 # ------------------------------------------------------------------------------
 # Extraction rewrites the wires' encoding, and a database written after it
 # read 1,864 corner-spacing misses in sign-off's route check where the routed
 # database had none (bank-07). The swaps are therefore made on a fresh copy
-# of the routed database in a session of its own. An earlier repair that moved
-# cells and routed every wire again is not made here for the same reason.
-exec openroad -exit -no_init $::env(FLOW_DIR)/scripts/eco_swap.tcl >@ stdout 2>@ stderr
+# of the routed database in a session of its own, which also places and
+# routes the hold buffers.
+exec openroad -exit -no_init -threads [thread_count] $::env(FLOW_DIR)/scripts/eco_swap.tcl \
+  >@ stdout 2>@ stderr

@@ -1,12 +1,15 @@
 # ==============================================================================
 # eco_swap.tcl
-# Threshold swaps on the routed database
+# Threshold swaps and hold buffers on the routed database
 # ==============================================================================
 
 source $::env(FLOW_DIR)/scripts/load.tcl
 
 read_db $build/5_2_route.odb
 
+# ------------------------------------------------------------------------------
+# Threshold swaps
+# ------------------------------------------------------------------------------
 set swapped 0
 set swaps [open $build/5_3_eco.swaps]
 foreach line [split [read $swaps] \n] {
@@ -24,5 +27,68 @@ foreach line [split [read $swaps] \n] {
 }
 close $swaps
 puts "FLOW ECO $swapped cells swapped on the routed database"
+
+# ------------------------------------------------------------------------------
+# Hold buffers
+# ------------------------------------------------------------------------------
+set holds [open $build/5_3_eco.holds]
+set hold_pins [lsearch -all -inline -not [split [read $holds] \n] {}]
+close $holds
+
+if {[llength $hold_pins] > 0} {
+  read_corner_libs
+  set ::clock_tree_built 1
+  read_constraints
+  free_test_controls
+  set_routing_layers_partition
+
+  # Only the new buffers may move in legalisation.
+  set locked {}
+  foreach inst [[block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+
+  global_route -start_incremental
+  set touched {}
+  set index 0
+  foreach name $hold_pins {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      flow_error "hold list names $name, which is not one pin"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    lappend touched [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+      -location [list [microns $x] [microns $y]] \
+      -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+    lappend touched [$iterm getNet]
+    incr index
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # The router keeps every wire it finds, so the wires of the nets whose
+  # pins changed are removed for it to route them again.
+  foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -verbose 1 \
+    -output_drc $build/reports/5_3_eco_drc.rpt
+  set violations [detailed_route_num_drvs]
+  puts "FLOW ECO $index hold buffers placed and routed, $violations violations"
+  if {$violations > 0} {
+    flow_error "ECO route ended with $violations violations"
+  }
+}
 
 write_stage 5_3_eco
