@@ -47,11 +47,22 @@ report_corner_timing routed
 
 # Boundary flops can sit 150 um from their pins, and the port buffers then
 # drive 30 fF. The margin keeps their slew under the 320 ps limit once the
-# wires are extracted.
-repair_design -slew_margin 25 -cap_margin 25
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
+# wires are extracted. At the top, a buffer that the repair puts over a
+# partition is legalised into the nearest channel, up to 100 um away, and
+# leaves a long wire behind it (top-02: 426 ps slew), so the repair runs
+# again on the legal placement, up to three rounds.
+for {set round 1} {$round <= 3} {incr round} {
+  repair_design -slew_margin 25 -cap_margin 25
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts "FLOW ROUTE repair round $round leaves $electrical slew and capacitance misses"
+  if {$electrical == 0} {
+    break
+  }
+}
 
 # Extraction after detailed routing read 22 ps more setup delay and 8 ps less
 # hold slack than the global route estimate, mostly on the long wires from
@@ -65,7 +76,7 @@ estimate_parasitics -global_routing
 if {$design ne "hje_front"} {
   repair_timing -setup -setup_margin 25 -repair_tns 100
 }
-repair_timing -hold -hold_margin 14
+repair_timing -hold -hold_margin 14 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

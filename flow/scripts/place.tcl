@@ -7,6 +7,78 @@ source $::env(FLOW_DIR)/scripts/load.tcl
 
 load_stage $build/3_gplace.odb
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFHQN*}]
+
+# ------------------------------------------------------------------------------
+# Output registers at their pins
+# ------------------------------------------------------------------------------
+# The placer leaves the front end's output registers beside their fan-in, up
+# to 160 um from their pins, and the port wire then takes most of the 280 ps
+# output budget (front-04: -139 ps on req_tag at global route). A register
+# that drives an output through at most two single-load inverters or buffers
+# is moved next to its pin with them, because its own input path has most of
+# a cycle to spare. The legaliser then spreads them along the edge.
+proc output_register_cells {bterm} {
+  set cells {}
+  set net [$bterm getNet]
+  for {set depth 0} {$depth < 3 && $net ne "NULL"} {incr depth} {
+    set driver {}
+    set loads  [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        incr loads
+      }
+    }
+    if {$driver eq {}} {
+      return {}
+    }
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^S?DFF|^SDF} $master]} {
+      if {$loads > 2} {
+        return {}
+      }
+      return [linsert $cells 0 $inst]
+    }
+    if {$loads != 1 || ![regexp {^(INV|BUF)} $master]} {
+      return {}
+    }
+    lappend cells $inst
+    set net NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return {}
+}
+
+if {$design eq "hje_front"} {
+  set core  [[block] getCoreArea]
+  set inset [dbu 3]
+  set moved 0
+  foreach bterm [[block] getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set cells [output_register_cells $bterm]
+    if {[llength $cells] == 0} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x [expr {max([$core xMin] + $inset, min([$core xMax] - 2 * $inset, $x))}]
+    set y [expr {max([$core yMin] + $inset, min([$core yMax] - 2 * $inset, $y))}]
+    foreach inst $cells {
+      $inst setLocation $x $y
+    }
+    incr moved
+  }
+  puts "FLOW PLACE $moved output registers moved to their pins"
+}
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------

@@ -42,6 +42,37 @@ if {[regexp -nocase {unconstrained|unclocked|no clock|loop} $setup_log]} {
   flow_error "check_setup found unconstrained or unclocked logic"
 }
 
+# ============================================================================
+# Output drivers at their pins
+# ============================================================================
+
+# The placer leaves each scan output's test-mode gate beside the other
+# gates of its fanout group, up to 200 um from its pin at the south edge,
+# and a channel between two partitions has too little room for the
+# buffers that such a wire needs (top-02: 515 ps slew on scan_out[80]
+# after routing). A cell whose output feeds only an output pin is moved
+# next to that pin, and the wire from the partition's pin is buffered by
+# the repair below instead.
+set core  [[block] getCoreArea]
+set inset [dbu 3]
+set moved 0
+foreach bterm [[block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {max([$core xMin] + $inset, min([$core xMax] - 2 * $inset, ([$box xMin] + [$box xMax]) / 2))}]
+  set y [expr {max([$core yMin] + $inset, min([$core yMax] - 2 * $inset, ([$box yMin] + [$box yMax]) / 2))}]
+  $inst setLocation $x $y
+  incr moved
+}
+puts "FLOW PLACE $moved output drivers moved to their pins"
+
 estimate_parasitics -placement
 report_corner_timing global
 
