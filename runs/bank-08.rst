@@ -57,8 +57,18 @@ other's. The endpoints are now listed before any setup search runs.
 The whole run (``signoff run signoff/hje_bank.toml --record``) passed 26
 checks, among them drc, lvs, routing, electrical, ir, power, equiv, rtl,
 gatesim, bench, coverage and mutants. Slack failed only because its pending
-row no longer had a miss under it. The row was removed, and a run of slack
-alone (``--only slack --record``) followed.
+row no longer had a miss under it. The row was removed, a run of slack alone
+(``--only slack --record``) passed 54 of 54 items, and a second whole run on
+the same database and GDS passed every check:
+
+::
+
+   PASS  slack        54 of 54 items passed, 928 s
+   PASS  gatesim      24 of 24 items passed, 1645 s
+   PASS  drc          3 of 3 items passed, 1731 s
+   SIGNOFF PASS hje_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The first whole run's lines were:
 
 ::
 
@@ -67,7 +77,8 @@ alone (``--only slack --record``) followed.
            fail pending/hold/*/FF: nothing fails under the pending row hje_bank:slack:hold/*/FF: remove the row
    SIGNOFF FAIL hje_bank (not signed off): 26 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
-The following table gives the figures that moved.
+The following table gives the figures that moved between bank-07 and
+bank-08.
 
 ==========================  ===========  ===========
 Figure (sign-off)           bank-07      bank-08

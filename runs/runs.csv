@@ -12,4 +12,4 @@ top-01,hje_top,placement,11818,231.4 x 473.3,,0.4,-1.3,-2.6,137.0,13.4,not route
 bank-07,hje_bank,GDS; views; whole sign-off,30215,105.9 x 174.7,60.3,1.3,9.3,0.0,89.5,0.2,0,0,sign-off: 25 checks pass incl. drc lvs routing ir (0.61%/0.69%) electrical; hold -1.03 ps on req_tag[31] and the bench's gate-level fault injection open
 front-04,hje_front,global route (hold repair unfinished),43304,133.0 x 96.7,58.4,3.7,-38.0,-234.5,19.6,0.3,0,not routed,entry and queue clock gates replaced by enables; figures after the clock tree; output ports 139 ps short at global route
 top-02,hje_top,detailed route (unfinished),11581,231.5 x 475.5,,0.1,9.9,0.0,115.0,14.0,0,not routed,early partition views; die 231.498 x 475.470 um; partition clock pins at 210-283 ps and own clk flops near 490 ps at SS
-bank-08,hje_bank,ECO with hold buffers; GDS; views; whole sign-off,30220,105.9 x 174.7,60.3,1.3,9.3,0.0,90.5,6.4,0,0,sign-off: 26 checks pass in the whole run and slack passes alone after its pending row went (hold +5.23 ps); gatesim 24 of 24
+bank-08,hje_bank,ECO with hold buffers; GDS; views; whole sign-off,30220,105.9 x 174.7,60.3,1.3,9.3,0.0,90.5,6.4,0,0,SIGNOFF PASS (27 checks); hold +5.23 ps and setup +8.91 ps in sign-off; gatesim 24 of 24
