@@ -34,7 +34,11 @@ proc route_overflow {} {
   return $overflow
 }
 
-set_global_routing_layer_adjustment $signal_layers 0.25
+# The front end keeps back only 15%. With its output registers at the east
+# pins it overflowed by 108 at 25% after 50 rounds of rerouting, and the
+# detours cost 240 ps of setup (front-05).
+set adjustment [expr {$design eq "hje_front" ? 0.15 : 0.25}]
+set_global_routing_layer_adjustment $signal_layers $adjustment
 pin_access
 set overflow [route_overflow]
 puts "FLOW ROUTE global overflow $overflow"

@@ -17,7 +17,7 @@ macros. The specification is `doc/spec.rst`, the port and register behaviour
 `doc/interface.rst`, the port budgets `doc/budgets.rst`, and the design review
 `doc/design_review.rst`.
 
-![Top level after placement](runs/top-02-place.png)
+![Top level after routing](runs/top-03-route.png)
 
 ![Bank after routing](runs/bank-07-route.png)
 
@@ -38,45 +38,51 @@ following table.
 | Probe latency, one-node hit | at most 20 cycles | 16 | bench `+test=latency` |
 | Walk step | at most 3 cycles | 3.00 | bench `+test=latency` |
 | BIST pass over 32 macros | under 40,000 cycles | 5,210, all 32 good | bench `+test=bist` |
-| Bank setup at SS, 1.0 GHz | 0 ps | +8.9 ps in sign-off, every mode | bank-07 |
-| Bank hold at FF | 0 ps | -1.03 ps on one input in sign-off | bank-07 |
+| Bank setup at SS, 1.0 GHz | 0 ps | +8.91 ps in sign-off, every mode | bank-08 |
+| Bank hold at FF | 0 ps | +5.23 ps in sign-off | bank-08 |
 | Bank static IR drop | at most 0.75% | 0.61% VDD, 0.69% VSS in sign-off | bank-07 |
-| Front-end setup at SS | 0 ps | -38.0 ps after its clock tree | front-04 |
-| Top setup at SS | 0 ps | +9.9 ps at global route, early views | top-02 |
-| SLVT share | at most 28% | bank 1.3%, front end 3.7%, top 0.1% | bank-07, front-04, top-02 |
+| Front-end setup at SS | 0 ps | -105.2 ps at global route | front-05 |
+| Top setup at SS | 0 ps | -37.0 ps after routing, on clock-tree front-end views | top-03 |
+| SLVT share | at most 28% | bank 1.3%, front end 3.7%, top 0.9% | bank-08, front-05, top-03 |
 | Starting utilisation | 56% | 56.0% at the floorplan of each partition | bank-07, front-04 |
 | Channels between partitions | at most 10 um | 9.708 um | top-02 |
-| Scan chain length | at most 300 | bank 223, front end 269, top 167 | bank-07, front-04, top-02 |
-| Line and branch coverage | at least 90% | bank 100% and 100% | bank-07 |
+| Scan chain length | at most 300 | bank 223, front end 269, top 167 | bank-08, front-04, top-03 |
+| Line and branch coverage | at least 90% | bank 100% and 100% | bank-08 |
 | Mutants caught | 85% and 70% | top 28/30 and 17/20, bank 29/30 and 18/20, front end 26/30 and 17/20 | bank-07, CI run of fe2f256 |
 | Die | derived | 231.498 x 475.470 um (110,070 um2) | top-02 |
-| Cells | about 115,000 | about 176,000 (4 x 30,215 final, 43,304 and 11,581 placed) | bank-07, front-04, top-02 |
+| Cells | about 115,000 | about 178,000 (4 x 30,220 final, 43,504 placed, 13,163 final) | bank-08, front-05, top-03 |
 
 Closed: the specification and review table, both Murphi models, the RTL of
 every level at full size (frozen), the testbench with its figures, constraints
 in three modes with port budgets, synthesis and placement of every level, the
-bank's GDS, views and whole sign-off run, the floorplan and scan check, the
-four-state reset check, and the project's own scan shift simulation, SRAM-pin
-slack check and layout figures, run on the bank's final database and seen to
-fail on their bad cases. The flat-timing script has run on the bank alone, and
-fails on its bad cases.
+floorplan and scan check, the four-state reset check, and the project's own
+scan shift simulation, SRAM-pin slack check, flat timing and layout figures,
+each seen to fail on its bad case. The bank is signed off: its whole
+`signoff` run on the final database and GDS of bank-08 printed SIGNOFF PASS
+(27 checks, among them drc, lvs, slack, electrical, IR, power, equivalence,
+gate-level simulation and mutants). The post-route ECO now places and routes
+hold buffers as well as swapping thresholds, which took the bank's hold at FF
+from -1.03 ps to +5.23 ps. The project's scan shift simulation (24 chains,
+longest 223) and flat timing (three modes at SS and FF, worst setup +3.3 ps,
+hold +6.4 ps) pass on the bank's final netlist.
 
-Open: the design is not signed off. The bank's whole sign-off run (bank-07)
-passed 25 checks, drc, lvs, routing, IR, electrical, power, equivalence and
-mutants among them, and failed slack by 1.03 ps of hold at FF on one input
-(`req_tag[31]`) and gate-level simulation on one bench run, whose fault
-injection does not find its macro in the bank's netlist. Both stand in
-`signoff/pending`. The front end stands at global route: after its first
-clock tree it was 38 ps short of setup, its output ports read 139 ps short
-with global-route parasitics, and its route, GDS, views and sign-off run are
-still to come (front-04). The top was placed and given its clock tree and
-global route with early partition views (top-02); its detailed route, GDS,
-flat timing and whole sign-off run wait for the front end's GDS and views, so
-`make signoff` does not yet pass. The scan chain and BIST macro maps
-(`make scan-docs`) are generated only once every final netlist exists. The
-post-route ECO makes only threshold swaps, because a repair with a reroute in
-the extraction session broke the routing rules (bank-07). The placed engine
-is about 176,000 cells against the 115,000 planned, mainly because the front
+Open: the front end and the top are not signed off, and neither has had a
+whole `signoff` run. The front end's output registers now sit at their pins,
+which met its output ports after the clock tree, but global-route parasitics
+read it 105 ps short of setup (front-05): the top nets of its clock tree
+route at twice their estimated length across the stage register files, skew
+grows from 35 to 71 ps, the scan outputs miss their 1 ns budget in the
+functional modes because the chains end far from their pins, and the setup
+repair at global route is still skipped for the front end because it ran for
+over an hour without finishing a pass. The top was routed with no violation
+(top-03) on front-end views from the clock-tree database, so its tree is
+balanced to an early latency; it misses setup by 37 ps on a path from the
+reset register to `m_result_tvalid` and keeps five slew misses of up to
+24 ps. Flat timing across the hierarchy, the scan shift simulation of the
+top, the scan chain and BIST macro maps (`make scan-docs`) and the SRAM-pin
+slack and layout figures of the front end and the top wait for the front
+end's final netlist, so `make signoff` does not yet pass. The placed engine
+is about 178,000 cells against the 115,000 planned, mainly because the front
 end's reorder unit needs 34,000 cells rather than 19,000 (Rionegro-HJE Design
 Review, finding I-1), and hold repair adds about 5,800 buffers to each bank.
 
