@@ -100,3 +100,21 @@ macro ``\u_u_node1.u_macro``, so no fault was planted and BIST rightly read no
 failure. The fault package now drops the ``u_`` that the flattening adds
 ahead of an escaped name (no RTL instance name begins with ``u_u_``). A run
 of gatesim alone then passed all items, and the whole run above passed it.
+
+5. Own checks
+=============
+
+The project's scan shift simulation (``make scan-shift-bank``) and flat
+timing of the bank alone (``make flat-timing TIMING_LEVEL=hje_bank``, 4
+threads) were run on the final netlist and parasitics of this run.
+
+::
+
+   SCAN PASS 24 chains, longest 223, 988 shift cycles
+   hje_bank  func   slow    3.3     0.0  0  24.5  0.0  0  ...  PASS
+   hje_bank  func   fast    90.5    0.0  0  6.4   0.0  0  ...  PASS
+   hje_bank  shift  fast    2610.5  0.0  0  6.4   0.0  0  ...  PASS
+
+All six mode and corner sessions passed. The SRAM-pin slack check reads every
+level's final netlist and stopped on the front end's and the top's, which do
+not exist yet.
