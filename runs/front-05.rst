@@ -85,3 +85,31 @@ the setup repair a budget of the worst path only (``-repair_tns 0``). It took
 the worst slack from -95.3 to -38.6 ps in its first 50 moves, within a few
 minutes, and then spent its time on one reorder-unit path
 (``u_reorder/listed_q[1]``).
+
+4. Clock wires at global route
+==============================
+
+Two trials on the clock tree database, each on 4 threads, routed the front
+end globally with 15% of the tracks kept back and read the tree with
+global-route parasitics. The following table gives the clock pins' spread at
+SS against the placement estimate (34.8 ps).
+
+========================  ===========  ==============  =============
+Clock layers              Skew at SS   Mean insertion  Hold at FF
+========================  ===========  ==============  =============
+M4 to M6 (the flow's)     53.5 ps      328.1 ps        -21.7 ps
+M2 to M6                  84.7 ps      334.6 ps        -43.4 ps
+========================  ===========  ==============  =============
+
+The flow's layers stay. With 25% kept back in front-04 the same growth was
+from 33 to 71 ps, so part of it came from detours around congestion.
+
+5. Detailed route
+=================
+
+The detailed route started from the global route above and had not finished
+when this record was written. Its first two passes left 35,283 and then
+14,544 violations, each pass taking about 20 minutes on 7 threads, against
+6,053 and 846 on the bank. The thinner track reserve leaves the detailed
+router much more to clean up. The ECO, final database, GDS, views and the
+whole sign-off run of the front end are still to come.
