@@ -107,8 +107,9 @@ from 33 to 71 ps, so part of it came from detours around congestion.
 5. Detailed route
 =================
 
-The detailed route started from the global route above and had not finished
-when this record was written. Its first two passes left 35,283 and then
+The detailed route started from the global route above and was stopped in
+its third pass, so that the machine was free for other runs. Its first two
+passes left 35,283 and then
 14,544 violations, each pass taking about 20 minutes on 7 threads, against
 6,053 and 846 on the bank. The thinner track reserve leaves the detailed
 router much more to clean up. The ECO, final database, GDS, views and the

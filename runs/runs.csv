@@ -13,5 +13,5 @@ bank-07,hje_bank,GDS; views; whole sign-off,30215,105.9 x 174.7,60.3,1.3,9.3,0.0
 front-04,hje_front,global route (hold repair unfinished),43304,133.0 x 96.7,58.4,3.7,-38.0,-234.5,19.6,0.3,0,not routed,entry and queue clock gates replaced by enables; figures after the clock tree; output ports 139 ps short at global route
 top-02,hje_top,detailed route (unfinished),11581,231.5 x 475.5,,0.1,9.9,0.0,115.0,14.0,0,not routed,early partition views; die 231.498 x 475.470 um; partition clock pins at 210-283 ps and own clk flops near 490 ps at SS
 bank-08,hje_bank,ECO with hold buffers; GDS; views; whole sign-off,30220,105.9 x 174.7,60.3,1.3,9.3,0.0,90.5,6.4,0,0,SIGNOFF PASS (27 checks); hold +5.23 ps and setup +8.91 ps in sign-off; gatesim 24 of 24
-front-05,hje_front,detailed route (running at the end of the run record),43504,133.0 x 96.7,58.8,3.7,-105.2,-30812.6,54.7,9.4,0,not routed,output registers at their pins; 15% of the tracks kept back at global route after an overflow of 108 at 25%; setup repair at global route still skipped
+front-05,hje_front,detailed route (stopped after two passes with 14544 violations),43504,133.0 x 96.7,58.8,3.7,-105.2,-30812.6,54.7,9.4,0,not routed,output registers at their pins; 15% of the tracks kept back at global route after an overflow of 108 at 25%; setup repair at global route still skipped
 top-03,hje_top,final database (no GDS: the front end has none yet),13163,231.5 x 475.5,81.8,0.9,-37.0,-143.9,87.8,9.4,0,0,clock-tree front-end views; output drivers at their pins; electrical repair repeated at global route; 5 slew misses up to 24 ps

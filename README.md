@@ -76,7 +76,7 @@ functional modes because the chains end far from their pins, and the setup
 repair at global route is still skipped for the front end because it ran for
 over an hour without finishing a pass. With 15% of its tracks kept back at
 global route, which its overflow called for, its detailed route had 14,544
-violations left after two passes of 20 minutes and had not finished. The top was routed with no violation
+violations left after two passes of 20 minutes, and it was stopped there. The top was routed with no violation
 (top-03) on front-end views from the clock-tree database, so its tree is
 balanced to an early latency; it misses setup by 37 ps on a path from the
 reset register to `m_result_tvalid` and keeps five slew misses of up to
