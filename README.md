@@ -71,13 +71,13 @@ whole `signoff` run. The front end's output registers now sit at their pins,
 which met its output ports after the clock tree, but global-route parasitics
 read it 105 ps short of setup (front-05): the top nets of its clock tree
 route at twice their estimated length across the stage register files, skew
-grows from 35 to 71 ps, the scan outputs miss their 1 ns budget in the
+grows from 35 to 54 ps, the scan outputs miss their 1 ns budget in the
 functional modes because the chains end far from their pins, and the setup
 repair at global route is still skipped for the front end because it ran for
 over an hour without finishing a pass. With 15% of its tracks kept back at
 global route, which its overflow called for, its detailed route had 14,544
-violations left after two passes of 20 minutes, and it was stopped there. The top was routed with no violation
-(top-03) on front-end views from the clock-tree database, so its tree is
+violations left after two passes of 20 minutes, and it was stopped there.
+The top was routed with no violation (top-03) on front-end views from the clock-tree database, so its tree is
 balanced to an early latency; it misses setup by 37 ps on a path from the
 reset register to `m_result_tvalid` and keeps five slew misses of up to
 24 ps. Flat timing across the hierarchy, the scan shift simulation of the
