@@ -97,9 +97,9 @@ The test command, which CI runs through `.ci/run`, is:
 It runs `signoff run --only lock,design,bench,mutants` on every level, the
 bank's flow through global placement with the floorplan and scan check, and
 `signoff run --early` on the placed bank and on the synthesised front end and
-top, then the four-state reset simulation. On a clean clone of commit 61a684f
-with an empty HOME it passed in 31 minutes on the machine's 15 cores, beside
-one sign-off run.
+top, then the four-state reset simulation. On a clean clone of commit aa0bd52
+with an empty HOME it passed in 24 minutes on the machine's 15 cores. Later
+commits change only run records and this README.
 
 Other targets are given in the following table.
 
