@@ -56,12 +56,74 @@ foreach pin_name [slew_violators] {
     set driver [sta::sta_to_db_inst [get_cells -of_objects $driver_pin]]
     set master [[$driver getMaster] getName]
     if {[regsub {_ASAP7_75t_[LR]$} $master _ASAP7_75t_SL faster]} {
+      replace_cell [$driver getName] $faster
       puts $swaps "[$driver getName] $faster"
       puts "FLOW ECO [$driver getName] $master to $faster for $pin_name"
     }
   }
 }
+
+# ------------------------------------------------------------------------------
+# Setup swaps
+# ------------------------------------------------------------------------------
+# Cells on a path that misses setup at the slow corner move to SLVT, the
+# launching register included. The capturing register, macros and the
+# clock tree keep their masters. The swaps are made in this session too, so
+# that the next round and the hold search below see them. Rounds stop when
+# no missing path has a cell left to swap.
+proc setup_swap_candidates {} {
+  set names {}
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -slack_max 0 \
+                      -group_path_count 20000 -endpoint_path_count 1] {
+    set pins [[$path_end path] pins]
+    foreach pin [lrange $pins 0 end-1] {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {[llength $cell] == 1} {
+        dict set names [get_full_name $cell] 1
+      }
+    }
+  }
+  return [dict keys $names]
+}
+
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set setup_swapped 0
+for {set round 1} {$round <= 6} {incr round} {
+  set round_swaps 0
+  foreach name [setup_swap_candidates] {
+    set inst [[block] findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [drives_clock $inst]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_[LR]$} $master _ASAP7_75t_SL faster]} {
+      continue
+    }
+    replace_cell $name $faster
+    puts $swaps "$name $faster"
+    incr round_swaps
+  }
+  set slow [sta::find_scene slow]
+  puts [format "FLOW ECO setup round %d: %d cells to SLVT, setup WS %.1f ps TNS %.1f ps" \
+    $round $round_swaps [expr {1e12 * [sta::worst_slack_scene $slow max]}] \
+    [expr {1e12 * [sta::total_negative_slack_scene_cmd $slow max]}]]
+  incr setup_swapped $round_swaps
+  if {$round_swaps == 0} {
+    break
+  }
+}
 close $swaps
+puts "FLOW ECO $setup_swapped cells moved to SLVT for setup"
+report_corner_timing swapped
 
 # ------------------------------------------------------------------------------
 # Hold buffers
