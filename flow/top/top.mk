@@ -77,24 +77,54 @@ TOP_VIEW_FILES := $(foreach level,hje_bank hje_front,$(TOP_VIEWS)/$(level).lef \
 .PHONY: views-top
 views-top: $(TOP_VIEW_FILES)
 
+# Early views. The top is placed, clocked and routed on the bank's final
+# views and on views of the front end's clock-tree database, written one
+# corner a session with wires estimated from placement, so that it need not
+# wait for the front end's detailed route (the longest stage of the engine).
+# The ECO and final stages read the final views of both partitions, and the
+# ECO repairs what the change of views leaves: clock-to-output and latency
+# of the early view differ from the routed block's.
+TOP_EARLY := $(TOP_BUILD)/views_early
+
+$(TOP_EARLY)/hje_bank_%.lib: build/hje_bank/hje_bank_%.lib
+	@mkdir -p $(TOP_EARLY)
+	cp $< $@
+
+$(TOP_EARLY)/hje_bank.lef: build/hje_bank/hje_bank_slow.lib
+	@mkdir -p $(TOP_EARLY)
+	cp build/hje_bank/hje_bank.lef $@
+
+$(TOP_EARLY)/hje_front_%.lib: build/hje_front/4_cts.odb flow/scripts/abstract.tcl
+	@mkdir -p $(TOP_EARLY)
+	$(call flow_openroad,hje_front,flow/scripts/abstract.tcl,hje_front.early_$*,VIEW_CORNER=$* VIEW_STAGE=4_cts VIEW_DIR=$(CURDIR)/$(TOP_EARLY))
+
+$(TOP_EARLY)/hje_front.lef: $(TOP_EARLY)/hje_front_slow.lib
+
+TOP_EARLY_FILES := $(foreach level,hje_bank hje_front,$(TOP_EARLY)/$(level).lef \
+                     $(foreach corner,$(TOP_CORNERS),$(TOP_EARLY)/$(level)_$(corner).lib))
+
+.PHONY: views-early-top
+views-early-top: $(TOP_EARLY_FILES)
+
 # ------------------------------------------------------------------------------
 # Floorplan, scan and placement
 # ------------------------------------------------------------------------------
-TOP_ENV = NETLIST=$(CURDIR)/$(TOP_BUILD)/1_synth.v VIEW_DIR=$(CURDIR)/$(TOP_VIEWS)
+TOP_ENV       = NETLIST=$(CURDIR)/$(TOP_BUILD)/1_synth.v VIEW_DIR=$(CURDIR)/$(TOP_VIEWS)
+TOP_EARLY_ENV = NETLIST=$(CURDIR)/$(TOP_BUILD)/1_synth.v VIEW_DIR=$(CURDIR)/$(TOP_EARLY)
 
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(TOP_VIEWS)/hje_bank.lef $(TOP_VIEWS)/hje_front.lef \
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(TOP_EARLY)/hje_bank.lef $(TOP_EARLY)/hje_front.lef \
                               flow/top/floorplan.tcl $(FLOW_SCRIPTS)
-	$(call top_openroad,hje_top,flow/top/floorplan.tcl,hje_top.floorplan,$(TOP_ENV))
+	$(call top_openroad,hje_top,flow/top/floorplan.tcl,hje_top.floorplan,$(TOP_EARLY_ENV))
 
 .PHONY: floorplan-top
 floorplan-top: $(TOP_BUILD)/2_floorplan.odb
 
 $(TOP_BUILD)/2_scan.odb: $(TOP_BUILD)/2_floorplan.odb flow/top/scan.tcl $(FLOW_SCRIPTS)
-	$(call top_openroad,hje_top,flow/top/scan.tcl,hje_top.scan,$(TOP_ENV))
+	$(call top_openroad,hje_top,flow/top/scan.tcl,hje_top.scan,$(TOP_EARLY_ENV))
 
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_scan.odb flow/top/place.tcl flow/top/scan_stitch.tcl \
-                          $(filter %_slow.lib %_fast.lib,$(TOP_VIEW_FILES)) $(TOP_SDC) $(FLOW_SCRIPTS)
-	$(call top_openroad,hje_top,flow/top/place.tcl,hje_top.place,$(TOP_ENV))
+                          $(filter %_slow.lib %_fast.lib,$(TOP_EARLY_FILES)) $(TOP_SDC) $(FLOW_SCRIPTS)
+	$(call top_openroad,hje_top,flow/top/place.tcl,hje_top.place,$(TOP_EARLY_ENV))
 
 .PHONY: scan-top place-top
 scan-top:  $(TOP_BUILD)/2_scan.odb
@@ -104,20 +134,23 @@ place-top: $(TOP_BUILD)/3_place.odb
 # Clock tree, routing, ECO and fill
 # ------------------------------------------------------------------------------
 # Each stage reruns when the content of its database, scripts, constraints or
-# partition views changes.
+# partition views changes: the early views up to detailed route, the final
+# views from the ECO on.
 define top_stage
 $(TOP_BUILD)/stamps/$(1): $(TOP_BUILD)/$(2).odb FORCE
-	$$(call flow_stamp,$$< $$(FLOW_SCRIPTS) $(3) $(4) $$(TOP_SDC) $$(TOP_VIEW_FILES))
+	$$(call flow_stamp,$$< $$(FLOW_SCRIPTS) $(3) $(4) $$(TOP_SDC) $$($(6)_FILES))
 
 $(TOP_BUILD)/$(5).odb: $(TOP_BUILD)/stamps/$(1)
-	$$(call top_openroad,hje_top,$(3),hje_top.$(1),$$(TOP_ENV))
+	$$(call top_openroad,hje_top,$(3),hje_top.$(1),$$($(6)_ENV))
 endef
 
-$(eval $(call top_stage,cts,3_place,flow/top/cts.tcl,flow/scripts/clock_report.tcl,4_cts))
-$(eval $(call top_stage,grt,4_cts,flow/scripts/global_route.tcl,,5_1_grt))
-$(eval $(call top_stage,route,5_1_grt,flow/scripts/detail_route.tcl,,5_2_route))
-$(eval $(call top_stage,eco,5_2_route,flow/scripts/eco.tcl,flow/scripts/eco_swap.tcl,5_3_eco))
-$(eval $(call top_stage,final,5_3_eco,flow/scripts/final.tcl,flow/scripts/clock_report.tcl,6_final))
+TOP_VIEW_ENV = $(TOP_ENV)
+
+$(eval $(call top_stage,cts,3_place,flow/top/cts.tcl,flow/scripts/clock_report.tcl,4_cts,TOP_EARLY))
+$(eval $(call top_stage,grt,4_cts,flow/scripts/global_route.tcl,,5_1_grt,TOP_EARLY))
+$(eval $(call top_stage,route,5_1_grt,flow/scripts/detail_route.tcl,,5_2_route,TOP_EARLY))
+$(eval $(call top_stage,eco,5_2_route,flow/scripts/eco.tcl,flow/scripts/eco_swap.tcl,5_3_eco,TOP_VIEW))
+$(eval $(call top_stage,final,5_3_eco,flow/scripts/final.tcl,flow/scripts/clock_report.tcl,6_final,TOP_VIEW))
 
 # The partitions' GDS are merged in by cell name, with their views' LEFs.
 TOP_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
