@@ -26,7 +26,8 @@ macros. The specification is `doc/spec.rst`, the port and register behaviour
 The RTL is frozen at commit bebe65b. Later RTL changes need a reason from a
 report, a review or a failing test. The figures below come from the runs named
 in the table, on that RTL and the flow of the commit that this README is part
-of. Run records are in `runs/`, with the run table `runs/runs.csv`. Timing
+of, except where a run record names an older flow. Run records are in
+`runs/`, with the run table `runs/runs.csv`. Timing
 figures rest on the kit's typical-only SRAM views and are estimates.
 
 The targets of the specification and the measured results are given in the
@@ -41,8 +42,8 @@ following table.
 | Bank setup at SS, 1.0 GHz | 0 ps | +8.91 ps in sign-off, every mode | bank-08 |
 | Bank hold at FF | 0 ps | +5.23 ps in sign-off | bank-08 |
 | Bank static IR drop | at most 0.75% | 0.61% VDD, 0.69% VSS in sign-off | bank-07 |
-| Front-end setup at SS | 0 ps | -105.2 ps at global route | front-05 |
-| Top setup at SS | 0 ps | -37.0 ps after routing, on clock-tree front-end views | top-03 |
+| Front-end setup at SS | 0 ps | -157.7 ps (TNS -123.4 ns) after routing, -65.0 ps (TNS -1.03 ns) after the ECO's threshold swaps, in the flow's extraction | front-06 |
+| Top setup at SS | 0 ps | -37.0 ps after routing on clock-tree front-end views; -22.2 ps after the new ECO in a trial | top-03, top-04 |
 | SLVT share | at most 28% | bank 1.3%, front end 3.7%, top 0.9% | bank-08, front-05, top-03 |
 | Starting utilisation | 56% | 56.0% at the floorplan of each partition | bank-07, front-04 |
 | Channels between partitions | at most 10 um | 9.708 um | top-02 |
@@ -67,26 +68,36 @@ longest 223) and flat timing (three modes at SS and FF, worst setup +3.3 ps,
 hold +6.4 ps) pass on the bank's final netlist.
 
 Open: the front end and the top are not signed off, and neither has had a
-whole `signoff` run. The front end's output registers now sit at their pins,
-which met its output ports after the clock tree, but global-route parasitics
-read it 105 ps short of setup (front-05): the top nets of its clock tree
-route at twice their estimated length across the stage register files, skew
-grows from 35 to 54 ps, the scan outputs miss their 1 ns budget in the
-functional modes because the chains end far from their pins, and the setup
-repair at global route is still skipped for the front end because it ran for
-over an hour without finishing a pass. With 15% of its tracks kept back at
-global route, which its overflow called for, its detailed route had 14,544
-violations left after two passes of 20 minutes, and it was stopped there.
-The top was routed with no violation (top-03) on front-end views from the clock-tree database, so its tree is
-balanced to an early latency; it misses setup by 37 ps on a path from the
-reset register to `m_result_tvalid` and keeps five slew misses of up to
-24 ps. Flat timing across the hierarchy, the scan shift simulation of the
-top, the scan chain and BIST macro maps (`make scan-docs`) and the SRAM-pin
-slack and layout figures of the front end and the top wait for the front
-end's final netlist, so `make signoff` does not yet pass. The placed engine
-is about 178,000 cells against the 115,000 planned, mainly because the front
-end's reorder unit needs 34,000 cells rather than 19,000 (Rionegro-HJE Design
-Review, finding I-1), and hold repair adds about 5,800 buffers to each bank.
+whole `signoff` run yet. The front end's detailed route (front-06) took its
+35,283 violations of the first pass down to 5 in 46 passes and 4 h 13 min on
+14 threads, and then made no more progress; the 5 are shorts and spacing
+misses on M2 and M3 at the east pins and in the reorder unit. Its stage now
+ends after pass 45 and writes the database with them, so that the layout
+goes on to GDS and sign-off lists them; the running route of front-06 was
+ended and written from a debugger, as its record says. With extracted
+parasitics the front end read -157.7 ps of setup (TNS -123.4 ns), and the
+ECO's new threshold swaps (5,932 cells to SLVT) took it to -65.0 ps
+(TNS -1.03 ns); at global route the worst misses were the scan outputs,
+whose chains end far from their pins. The front end's ECO route, whose reroute of
+the nets around two pins without access left 240 violations after pass 16
+of 30, and its final database, GDS and views were running when this README
+was written, followed by the
+top's ECO and final stages on them, the whole sign-off runs of both levels
+and the project's own checks. The top is now built by make up to detailed
+route on early partition views (top-04, 0 violations), repeating top-03;
+its worst path after routing runs from the reset register to
+`m_result_tvalid` (-37.0 ps in top-03, -22.2 ps after the new ECO in a
+trial), and five slew misses of up to 24 ps were left in top-03. Flat
+timing across the hierarchy, the scan shift simulations of the front end
+and the top, the scan chain and BIST macro maps (`make scan-docs`) and the
+SRAM-pin slack and layout figures of those two levels wait for their final
+netlists, so `make signoff` does not yet pass. Three placement trials of
+the front end (output registers spread over a band, and cell padding)
+did not lower its global-route overflow (front-06), which points at its
+floorplan for the next pass. The placed engine is about 178,000 cells
+against the 115,000 planned, mainly because the front end's reorder unit
+needs 34,000 cells rather than 19,000 (Rionegro-HJE Design Review, finding
+I-1), and hold repair adds about 5,800 buffers to each bank.
 
 ## Use
 
@@ -99,7 +110,9 @@ bank's flow through global placement with the floorplan and scan check, and
 `signoff run --early` on the placed bank and on the synthesised front end and
 top, then the four-state reset simulation. On a clean clone of commit aa0bd52
 with an empty HOME it passed in 24 minutes on the machine's 15 cores. Later
-commits change only run records and this README.
+commits change flow stages that CI does not run (post-route ECO, detailed
+route), the top's make rules for its partition views, which CI reads but
+does not run, run records and this README; CI was not run again on them.
 
 Other targets are given in the following table.
 
@@ -111,6 +124,7 @@ Other targets are given in the following table.
 | `make place-bank`, `place-front`, `place-top` | each level through placement, under `build/` |
 | `make final-bank`, `final-front`, `final-top` | clock tree, routing, ECO, fill and GDS of a level |
 | `make views-bank`, `views-front` | a partition's LEF and its Liberty and SPEF for each corner, one corner a session |
+| `make views-early-top` | the early views on which the top is placed, clocked and routed: the bank's final views and the front end's from its clock-tree database |
 | `make scan-shift-bank`, `scan-shift-front`, `scan-shift-top` | shift simulation through every scan chain of a final netlist (Icarus) |
 | `make flat-timing` | flat timing of the engine with extracted parasitics, three modes at SS and FF |
 | `make sram-slack` | functional SRAM-pin setup slack at every level (at least 30 ps) |
