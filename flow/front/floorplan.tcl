@@ -89,9 +89,14 @@ foreach port [get_ports *] {
 }
 set west_y0 [expr {0.20 * $die_height}]
 set west_y1 [expr {0.80 * $die_height}]
+# The east edge holds about 390 pins. At two tracks apart they gathered
+# beside their cells, the output registers that stand at them filled the
+# rows along the edge (90% to 110% of 5 um bins), and the router's last
+# shorts and spacing misses on M2 lay there (front-06). Four tracks apart
+# spreads them, and the registers with them, over more of the edge.
 set_io_pin_constraint -region left:$west_y0-$west_y1 -pin_names $tuple_pins
 set_io_pin_constraint -region right:* -pin_names $other_pins
-place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 2 -min_distance_in_tracks \
+place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 4 -min_distance_in_tracks \
   -corner_avoidance 1.0
 
 # ==============================================================================

@@ -16,10 +16,11 @@ set_routing_layers_partition
 # ------------------------------------------------------------------------------
 # Route
 # ------------------------------------------------------------------------------
-# The router's default is 80 passes. The front end's had 6 violations left
-# from pass 35 and 5 from pass 43, and spent up to 20 minutes a pass on them
-# (front-06), so its route ends after pass 45.
-set end_iter [expr {$design eq "hje_front" ? {-droute_end_iter 45} : {}}]
+# The router's default is 80 passes. The front end's took 35,283 violations
+# to 204 in 16 passes, and then 4 h 13 min in all to reach 5 after pass 45
+# (front-06). Its route ends after pass 15, so that the whole engine reaches
+# GDS and sign-off within a working session; the violations left are listed.
+set end_iter [expr {$design eq "hje_front" ? {-droute_end_iter 15} : {}}]
 detailed_route \
   -output_drc $build/reports/5_2_route_drc.rpt \
   -drc_report_iter_step 10 \
@@ -33,11 +34,11 @@ detailed_route \
 # rules would show its misses here.
 check_antennas -report_file $build/reports/5_2_antennas.rpt
 
-# The front end's first pass keeps the few violations that the router could
-# not clear in its passes (front-06: 5 left from 35,283, shorts and spacing
-# at the east pins and in the reorder unit). Its database is written with
-# them, so that the layout goes on to GDS and sign-off lists them. Any
-# violation stops every other level.
+# The front end's route keeps the violations that the router has not
+# cleared by its end pass (front-06: 204 after pass 16, 5 after pass 45,
+# shorts and spacing at the east pins and in the reorder unit). Its
+# database is written with them, so that the layout goes on to GDS and
+# sign-off lists them. Any violation stops every other level.
 set violations [detailed_route_num_drvs]
 puts "FLOW ROUTE detailed violations $violations"
 if {$violations > 0} {

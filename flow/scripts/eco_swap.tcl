@@ -83,10 +83,10 @@ if {[llength $hold_pins] > 0} {
   }
   global_route -end_incremental
   # The front end's route keeps violations that the router's later passes
-  # do not clear (detail_route.tcl), so its ECO route ends after pass 30.
+  # do not clear (detail_route.tcl), so its ECO route ends after pass 15.
   # Rerouting the nets of a stopped attempt (below) left 284 violations
-  # after six passes of a minute each (front-06).
-  set end_iter [expr {$design eq "hje_front" ? {-droute_end_iter 30} : {}}]
+  # after six passes of a minute each, and 240 from pass 12 to 16 (front-06).
+  set end_iter [expr {$design eq "hje_front" ? {-droute_end_iter 15} : {}}]
 
   # The router can stop on a pin of an untouched net that has no access
   # point left (DRT-1231; front end, a scan enable pin beside a hold buffer).
