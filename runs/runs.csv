@@ -17,3 +17,4 @@ front-05,hje_front,detailed route (stopped after two passes with 14544 violation
 top-03,hje_top,final database (no GDS: the front end has none yet),13163,231.5 x 475.5,81.8,0.9,-37.0,-143.9,87.8,9.4,0,0,clock-tree front-end views; output drivers at their pins; electrical repair repeated at global route; 5 slew misses up to 24 ps
 top-04,hje_top,detailed route by make on early partition views (ECO and final wait for the front end's final views),11827,231.5 x 475.5,,0.1,3.2,0.0,133.3,14.0,0,0,figures of placement (cells) and global route (timing); repeats top-03 to detailed route; new ECO took top-03's routed database from -37.0 to -22.2 ps in a trial
 front-06,hje_front,ECO route running (240 violations after pass 16 of 30),43504,133.0 x 96.7,58.8,,-65.0,-1025.8,-1.6,-3.1,0,5,detailed route ended after pass 45 with 5 violations (4 h 13 min); setup -157.7 ps TNS -123.4 ns routed; 5932 cells to SLVT in the ECO; 7 hold buffers
+bank-09,hje_bank,rebuilt by make to GDS and views; whole sign-off,30220,105.9 x 174.7,60.3,1.3,9.3,0.0,90.5,6.4,0,0,SIGNOFF PASS (27 checks) again; figures equal to bank-08
