@@ -83,10 +83,10 @@ if {[llength $hold_pins] > 0} {
   }
   global_route -end_incremental
   # The front end's route keeps violations that the router's later passes
-  # do not clear (detail_route.tcl), so its ECO route ends after pass 15.
-  # Rerouting the nets of a stopped attempt (below) left 284 violations
-  # after six passes of a minute each, and 240 from pass 12 to 16 (front-06).
-  set end_iter [expr {$design eq "hje_front" ? {-droute_end_iter 15} : {}}]
+  # do not clear (detail_route.tcl), and each further pass over them takes
+  # 8 to 13 minutes (front-07, passes 12 to 15). Its ECO route ends after
+  # pass 3, which routes the hold buffers' nets and leaves the rest.
+  set end_iter [expr {$design eq "hje_front" ? {-droute_end_iter 3} : {}}]
 
   # The router can stop on a pin of an untouched net that has no access
   # point left (DRT-1231; front end, a scan enable pin beside a hold buffer).
