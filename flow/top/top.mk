@@ -67,9 +67,15 @@ endef
 TOP_CORNERS := slow typical fast
 $(foreach level,hje_bank hje_front,$(foreach corner,$(TOP_CORNERS),$(eval $(call top_view,$(level),$(corner)))))
 
-$(TOP_VIEWS)/%.lef: build/%/%_slow.lib
+# A pattern rule replaces only the first % of a prerequisite, so the LEF
+# copies have a rule each.
+define top_lef
+$(TOP_VIEWS)/$(1).lef: build/$(1)/$(1)_slow.lib
 	@mkdir -p $(TOP_VIEWS)
-	cp build/$*/$*.lef $@
+	cp build/$(1)/$(1).lef $$@
+endef
+
+$(foreach level,hje_bank hje_front,$(eval $(call top_lef,$(level))))
 
 TOP_VIEW_FILES := $(foreach level,hje_bank hje_front,$(TOP_VIEWS)/$(level).lef \
                     $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/$(level)_$(corner).lib))
