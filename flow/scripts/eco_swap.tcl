@@ -12,11 +12,13 @@ read_db $build/5_2_route.odb
 # ------------------------------------------------------------------------------
 set swapped 0
 set swaps [open $build/5_3_eco.swaps]
+# A line is read as text, not as a Tcl list, so that the backslashes of an
+# escaped name (u_xbar/g_lane\[2\]...) reach findInst as the database holds
+# them.
 foreach line [split [read $swaps] \n] {
-  if {[llength $line] != 2} {
+  if {![regexp {^\s*(\S+)\s+(\S+)\s*$} $line -> name master_name]} {
     continue
   }
-  lassign $line name master_name
   set inst   [[block] findInst $name]
   set master [[ord::get_db] findMaster $master_name]
   if {$inst eq "NULL" || $master eq "NULL"} {
