@@ -85,3 +85,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["crd_match[1]", "crd_match[3]", "crd_match[5]", "crd_match[7]"]
+reason = "each bank's two-bit match credit count carries at most one credit a cycle, so its upper bit is always 0 (hje_front_output, credit stage); the bank reads the full field"
