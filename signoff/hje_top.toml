@@ -172,12 +172,6 @@ sdc  = ["flow/sdc/hje_top.shift.sdc"]
 # ------------------------------------------------------------------------------
 
 [[crossing]]
-scheme = "other"
-from   = ["rst_n", "reg_rst_n"]
-modes  = ["shift"]
-reason = "in shift every flop takes its chain's data, the reset synchronisers too"
-
-[[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
 reason = "asynchronous core reset pin, synchronised in clk before any use"
@@ -193,23 +187,32 @@ reason = "asynchronous register port reset pin, synchronised in reg_clk before a
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_reg_port*req_q*"]
+from   = ["u_reg_port.cross_req"]
 reason = "four-phase request level into the clk side"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_reg_file*ack_q*"]
+from   = ["u_reg_file.cross_ack"]
 reason = "four-phase acknowledge level into the reg_clk side"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_reg_port*write_q*", "u_reg_port*addr_q*", "u_reg_port*wdata_q*"]
+from   = ["u_reg_port.cross_write", "u_reg_port.cross_addr", "u_reg_port.cross_wdata"]
 reason = "access held stable while the request is high, taken once the synchronised request is seen"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_reg_file*rdata_q*"]
+from   = ["u_reg_file.cross_rdata"]
 reason = "read data held stable while the acknowledge is high, taken once the synchronised acknowledge is seen"
+
+# The front end's upper match credit bits are constant 0 inside it (its own
+# sign-off lists them as constant outputs), so its timing view gives them no
+# arc and the top reads them as asynchronous inputs of the crossbar.
+[[crossing]]
+scheme = "other"
+from   = ["u_front.crd_match"]
+to     = ["u_xbar.u_crd_stage.out_match"]
+reason = "crd_match[1], [3], [5] and [7] are tied to 0 inside the front end; no value crosses"
 
 # ------------------------------------------------------------------------------
 # Scan
