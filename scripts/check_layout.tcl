@@ -148,7 +148,12 @@ foreach net [$block getNets] {
     }
   }
 }
+# Supply pins are left out: at the top they stand on M8 and M9, which carry
+# the power grid.
 foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
   foreach pin [$bterm getBPins] {
     foreach box [$pin getBoxes] {
       set number [[$box getTechLayer] getRoutingLevel]
