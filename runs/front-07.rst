@@ -141,3 +141,69 @@ The GDS and the three timing views (one corner a session) were written by
 make; the whole chain from the routed database to the views took
 29 minutes. ``front-07-route.png`` is the final database with M4 and the
 cells shown.
+
+6. Sign-off
+===========
+
+The whole run (``signoff run signoff/hje_front.toml -j 7 --record``,
+cores 8 to 14, 31 minutes) on the final database and GDS printed SIGNOFF
+FAIL, with 19 checks passed (among them equiv, bench, coverage, mutants,
+gatesim, power, ir, crossings, constrained, sdc and exceptions) and eight
+failed:
+
+::
+
+   FAIL  structure    5 of 6 items passed, 56 s
+           fail constant_output: 4 constant outputs not listed under [[allow]] what = "constant_output": crd_match[1], crd_match[3], crd_match[5], crd_match[7]
+   FAIL  lvs          6 of 7 items passed, 299 s
+           fail shorts: 18 shorts: VDD to u_reorder/_22293_, u_reorder/_07911_ to u_reorder/_22189_, ...
+   FAIL  electrical   16 of 19 items passed, 385 s
+           fail slew/func/SS: 1 pins over; worst u_ingest/skid_data_q[29]$_DFF_P_/SI 0.3412 ns (at most 0.32)
+   FAIL  slack        48 of 54 items passed, 386 s
+           fail output_setup/func/SS: -0.047349 ns (at least 0), u_output/g_queue[4].rowid_q[2]$_DFFE_PP_/QN to scan_out[9]; 4 of 338 endpoints miss, by 0.1483 ns in all
+           fail setup/func/SS: -0.044747 ns (at least 0), g_lane[0].u_lane/out_data[53]$_DFFE_PP_/QN to u_reorder/listed_q[1]$_SDFF_PP0_/D; 49 of 13164 endpoints miss, by 0.6693 ns in all
+           fail output_setup/func/TT: -0.004984 ns (at least 0), u_output/g_queue[4].rowid_q[2]$_DFFE_PP_/QN to scan_out[9]; 1 of 338 endpoints miss, by 0.004984 ns in all
+   FAIL  routing      4 of 20 items passed, 1009 s
+   FAIL  drc          3 of 5 items passed, 1174 s
+           fail rule/M4.S.2: 2 of 'Min. horizontal spacing between M4 : 40nm' at (96.30, 47.92) in hje_front, (96.33, 47.92) in hje_front; stock blocks have none
+           fail rule/V4.S.1-2-3: 1 of 'Min. spacing between V4 : 33nm' at (94.60, 48.83) in hje_front; stock blocks have none
+   PASS  ir           2 of 2 items passed, 1351 s
+   PASS  mutants      2 of 2 items passed, 1424 s
+   FAIL  rtl          4 of 6 items passed, 1752 s
+           fail outputs: 2 of 318 outputs differ from the RTL: res_kind[0], res_kind[1]
+           fail registers: 4934 of 6411 registers' next states differ from the RTL: u_output.token_kind_q[0], u_reorder.listed_now, ...
+   FAIL  clocks       12 of 15 items passed, 1823 s
+           fail slew/func/TT: 73.017 ps (at most 60), u_output/g_payload[1].data_q[77]$_DFF_P_/CLK; 1 of 6448 pins over
+   figures: ... cell_area_um2=6794.7 wire_length_um=4.4953e+05 power_mw=42.197 period_ns=1 setup_slack_ns=-0.047349 hold_slack_ns=0.005084 timed_endpoints=40556 ...
+   SIGNOFF FAIL hje_front (not signed off): 19 passed; failed: rtl, structure, routing, drc, lvs, slack, clocks, electrical
+
+The bist and shift modes fail the same items as func. Routing lists 142
+rule markers in 15 rules and 19 shorts, all on nets of the reorder unit or
+between them and the supplies, at (60, 80) um and (89 to 100, 46 to 54) um,
+which is where the detailed route left its violations; drc (on 40 windows,
+as its note says) and lvs see the same places. Other figures: IR drop
+0.47% on VDD and 0.54% on VSS, 42.2 mW at TT on the workload, coverage
+100% of lines and 99.67% of branches, mutants 26 of 30 and 17 of 20, hold
++5.08 ps.
+
+What was done on the misses:
+
+- structure: the upper bit of each bank's two-bit match credit is 0 by
+  design (``hje_front_output``, credit stage). The four outputs are now
+  listed under ``[[allow]]`` with that reason, and a run of structure alone
+  (``--only structure``) then passed 7 of 7 items. The whole run was not
+  repeated.
+- rtl: the check found 42 registers of the RTL and 46 of the final netlist
+  without a partner (on one side ``u_output.park_ahead_q``, ``step_q`` and
+  ``res_kind``, on the other ``config_q[28:31]`` and ``u_output.crd_match``
+  among others) and then read res_kind[1:0] and 4,934 of 6,411 next states
+  as different. The equivalence of the final netlist with the synthesised
+  one, and gate-level simulation of both (24 of 24 runs), passed in the
+  same run. The cause was not traced; the item is open.
+- the rest (routing, lvs, drc, slack, electrical, clock slew) stand open
+  in the pending list with their figures.
+
+The project's own checks on the final netlist: the scan shift simulation
+passed (24 chains of 261 to 269 flops, 1,172 shift cycles), and the SRAM
+pins' functional slack at SS is at least 405.1 ps (read data) against the
+30 ps bar.

@@ -15,3 +15,19 @@ hje_bank,setup_slack_ns,0.008911
 hje_bank,synth_cells,22705
 hje_bank,timed_endpoints,34393
 hje_bank,wire_length_um,225655
+hje_front,bench_bist_cycles,5210
+hje_front,bench_probe_latency_cycles,16
+hje_front,bench_tuples_per_cycle,1
+hje_front,bench_walk_step_cycles,3
+hje_front,cell_area_um2,6794.66
+hje_front,core_area_um2,12364.6
+hje_front,die_area_um2,12856
+hje_front,excepted_endpoints,0
+hje_front,exceptions,5
+hje_front,hold_slack_ns,0.005084
+hje_front,period_ns,1
+hje_front,power_mw,42.1975
+hje_front,setup_slack_ns,-0.047349
+hje_front,synth_cells,42040
+hje_front,timed_endpoints,40556
+hje_front,wire_length_um,449525
