@@ -18,3 +18,5 @@ top-03,hje_top,final database (no GDS: the front end has none yet),13163,231.5 x
 top-04,hje_top,detailed route by make on early partition views (ECO and final wait for the front end's final views),11827,231.5 x 475.5,,0.1,3.2,0.0,133.3,14.0,0,0,figures of placement (cells) and global route (timing); repeats top-03 to detailed route; new ECO took top-03's routed database from -37.0 to -22.2 ps in a trial
 front-06,hje_front,ECO route running (240 violations after pass 16 of 30),43504,133.0 x 96.7,58.8,,-65.0,-1025.8,-1.6,-3.1,0,5,detailed route ended after pass 45 with 5 violations (4 h 13 min); setup -157.7 ps TNS -123.4 ns routed; 5932 cells to SLVT in the ECO; 7 hold buffers
 bank-09,hje_bank,rebuilt by make to GDS and views; whole sign-off,30220,105.9 x 174.7,60.3,1.3,9.3,0.0,90.5,6.4,0,0,SIGNOFF PASS (27 checks) again; figures equal to bank-08
+front-07,hje_front,GDS; views; whole sign-off,50742,133.0 x 96.7,63.3,13.7,-48.6,-821.5,20.2,6.0,0,142,SIGNOFF FAIL (19 checks passed); sign-off setup -44.7 ps and scan_out[9] -47.3 ps; 142 route violations left after pass 15; misses listed
+top-05,hje_top,GDS; whole sign-off,13639,231.5 x 475.5,81.8,2.2,8.8,0.0,93.7,1.4,0,0,SIGNOFF FAIL; slew up to 2.02 ns; scan outputs -813.6 ps; IR 3.66%/4.84%; one short; misses listed

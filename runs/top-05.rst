@@ -58,3 +58,71 @@ against 337.0 ps at SS), which fits misses of this size at its inputs; the
 paths were not traced one by one. The setup miss of top-04 on
 ``m_result_tvalid`` did not come back.
 ``top-05-route.png`` is the final database with the partitions as blocks.
+
+3. Sign-off
+===========
+
+The whole run (``signoff run signoff/hje_top.toml -j 8 --record``, cores 0
+to 7, started at 16:56 while the front end's run was still going) on the
+final database and the merged GDS:
+
+::
+
+   FAIL  crossings    4 of 11 items passed, 239 s
+           fail unlisted/func: 75 crossings with no [[crossing]] entry: u_front.crd_match[7] (asynchronous) to u_xbar.u_crd_stage.out_match[7] (clk), u_reg_file.cross_ack (clk) to u_reg_port.u_ack_sync.stage1_q (reg_clk), ...
+   PASS  rtl          6 of 6 items passed, 258 s
+   PASS  coverage     3 of 3 items passed, 356 s
+   PASS  bench        16 of 16 items passed, 478 s
+   PASS  routing      6 of 6 items passed, 627 s
+   FAIL  electrical   7 of 19 items passed, 678 s
+           fail slew/func/SS: 21 pins over; worst wire1054/A 2.021 ns (at most 0.32), wire1434/A 1.929 ns (at most 0.32)
+           fail capacitance/shift/SS: 1 pins over; worst input354/Y 93.87 fF (at most 92.16)
+   FAIL  slack        39 of 45 items passed, 706 s
+           fail output_setup/func/SS: -0.81356 ns (at least 0), u_result/row_q[80]$_DFFE_PP_/QN to scan_out[128]; 11 of 179 endpoints miss, by 4.175 ns in all
+   FAIL  macros       10 of 11 items passed, 711 s
+           fail lef/hje_front: 12 differences from the LEF that the layout was made with: the obstructions on LVTN, the obstructions on LVTP, ...
+   FAIL  gatesim      12 of 24 items passed, 720 s
+           fail synth/test=workload: fails from seed1: %Error: hje_bank_walk.sv:581: Assertion failed in hje_tb.dut.u_u_bank0.u_walk: 'assert' failed.
+   PASS  power        4 of 4 items passed, 790 s
+   PASS  clocks       24 of 24 items passed, 802 s
+   PASS  sdc          30 of 30 items passed, 1086 s
+   FAIL  ir           0 of 2 items passed, 1241 s
+           fail drop/VDD: 3.6556 % (at most 2.25), 25.6 mV at u_front (71.493, 237.189)
+           fail drop/VSS: 4.8387 % (at most 2.25), 33.9 mV at u_front (71.493, 236.805)
+   PASS  mutants      2 of 2 items passed, 1300 s
+   FAIL  lvs          6 of 7 items passed, 1827 s
+           fail shorts: 1 shorts: bank_req_bucket[9] to bank_req_key[23] to bank_req_key[33] to bank_req_key[36]
+
+The other failing items of electrical, slack and gatesim are the same
+pins, outputs and assertion in the other modes, corners and tests. Setup
+and hold inside the top passed at every corner; only its own scan outputs
+(``scan_out[121]`` to ``[131]``) miss their output budget.
+
+What was done on the misses:
+
+- crossings: the register port's synchronisers and held buses go by the
+  names of their registers' output nets in the netlist
+  (``u_reg_port.cross_req``, ``u_reg_file.cross_ack``, ``cross_rdata``,
+  ``cross_write``, ``cross_addr``, ``cross_wdata``), which the entries'
+  patterns (``u_reg_port*req_q*`` and so on) did not match. The entries
+  now name them; the front end's upper match credit bits, tied to 0 inside
+  it and so without a timing arc in its view, are listed with scheme
+  "other"; and an entry for shift mode, in which crossings are not
+  searched, was dropped. A run of crossings alone then passed 11 of 11
+  items. The whole run was not repeated.
+- electrical: the 2 ns slews are on the inputs of repair buffers
+  (``wire1054`` is driven by ``wire1055``, a BUFx16f, alone on its net).
+  They were not there at global route on the early views and appeared
+  when the ECO read the final views (42 slew misses in its first report).
+  Not yet traced.
+- the rest stand open in the pending list with their figures.
+
+The project's own checks on the final netlists: the scan shift simulation
+through the whole engine passed (133 chains of 80 to 269 flops, 1,499 shift
+cycles); functional SRAM-pin setup slack at SS is at least 311.2 ps (read
+data, ``u_bank0/u_node0``) over all 32 macros; the layout figures passed
+(channels 9.630 to 9.708 um, pin sides, SLVT 2.18%, routing layers M2 to
+M7) once the rule left the supply pins on M9 out; flat timing failed:
+setup -772.6 ps at SS in func and bist on ``scan_out[128]`` and ten more
+scan outputs, and hold -5.6 ps at FF on 14 endpoints, the worst from
+``s_tuple_tvalid`` into ``u_front/u_ingest``.
