@@ -93,7 +93,17 @@ final database and the merged GDS:
    FAIL  lvs          6 of 7 items passed, 1827 s
            fail shorts: 1 shorts: bank_req_bucket[9] to bank_req_key[23] to bank_req_key[33] to bank_req_key[36]
 
-The other failing items of electrical, slack and gatesim are the same
+::
+
+   PASS  drc          3 of 3 items passed, 4689 s
+           note: the deck ran on 231 of the die's 1152 windows; --seed draws others
+   FAIL  levels       1 of 2 items passed, 0 s
+           fail hje_front: build/signoff/hje_front/report.json says FAIL
+   figures: ... cell_area_um2=1969.3 wire_length_um=2.9146e+05 power_mw=241.61 period_ns=1 setup_slack_ns=-0.81356 hold_slack_ns=0.003228 timed_endpoints=16635 exceptions=9 excepted_endpoints=438 max_delays_ns=1
+   SIGNOFF FAIL hje_top (not signed off): 21 passed; failed: gatesim, crossings, macros, ir, lvs, slack, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The run took 77 minutes, the last 53 of them in drc alone. The other failing items of
+electrical, slack and gatesim are the same
 pins, outputs and assertion in the other modes, corners and tests. Setup
 and hold inside the top passed at every corner; only its own scan outputs
 (``scan_out[121]`` to ``[131]``) miss their output budget.

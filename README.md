@@ -14,10 +14,14 @@ The hierarchy is one front-end partition (`hje_front`), one bank partition
 (`hje_bank`) placed four times, and the top (`hje_top`) with the crossbars,
 register port, BIST controller and result stage. The engine holds 32 SRAM
 macros. The specification is `doc/spec.rst`, the port and register behaviour
-`doc/interface.rst`, the port budgets `doc/budgets.rst`, and the design review
-`doc/design_review.rst`.
+`doc/interface.rst`, the port budgets `doc/budgets.rst`, the design review
+`doc/design_review.rst`, and the scan chain and BIST macro maps
+`doc/scan_chains.rst` and `doc/bist_macros.rst`, which `make scan-docs`
+generates from the final netlists of bank-09, front-07 and top-05.
 
-![Top level after routing](runs/top-03-route.png)
+![Top level after routing](runs/top-05-route.png)
+
+![Front end after routing](runs/front-07-route.png)
 
 ![Bank after routing](runs/bank-07-route.png)
 
@@ -39,65 +43,93 @@ following table.
 | Probe latency, one-node hit | at most 20 cycles | 16 | bench `+test=latency` |
 | Walk step | at most 3 cycles | 3.00 | bench `+test=latency` |
 | BIST pass over 32 macros | under 40,000 cycles | 5,210, all 32 good | bench `+test=bist` |
-| Bank setup at SS, 1.0 GHz | 0 ps | +8.91 ps in sign-off, every mode | bank-08 |
-| Bank hold at FF | 0 ps | +5.23 ps in sign-off | bank-08 |
-| Bank static IR drop | at most 0.75% | 0.61% VDD, 0.69% VSS in sign-off | bank-07 |
-| Front-end setup at SS | 0 ps | -157.7 ps (TNS -123.4 ns) after routing, -65.0 ps (TNS -1.03 ns) after the ECO's threshold swaps, in the flow's extraction | front-06 |
-| Top setup at SS | 0 ps | -37.0 ps after routing on clock-tree front-end views; -22.2 ps after the new ECO in a trial | top-03, top-04 |
-| SLVT share | at most 28% | bank 1.3%, front end 3.7%, top 0.9% | bank-08, front-05, top-03 |
+| Bank setup at SS, 1.0 GHz | 0 ps | +8.91 ps in sign-off, every mode | bank-09 |
+| Bank hold at FF | 0 ps | +5.23 ps in sign-off | bank-09 |
+| Bank static IR drop | at most 0.75% | 0.61% VDD, 0.69% VSS in sign-off | bank-09 |
+| Front-end setup at SS | 0 ps | -44.7 ps in sign-off (49 endpoints, 0.67 ns in all), and -47.3 ps on the output `scan_out[9]` | front-07 |
+| Front-end hold at FF | 0 ps | +5.08 ps in sign-off | front-07 |
+| Front-end static IR drop | at most 0.75% | 0.47% VDD, 0.54% VSS in sign-off | front-07 |
+| Top setup and hold | 0 ps | inside the top met at every corner in sign-off, hold +3.23 ps (flow: +8.8 ps at SS, +1.4 ps at FF); its 11 scan outputs miss their budget by up to 813.6 ps | top-05 |
+| SLVT share | at most 28% | bank 1.3%, front end 13.7%, top 2.2% | bank-09, front-07, top-05 |
 | Starting utilisation | 56% | 56.0% at the floorplan of each partition | bank-07, front-04 |
-| Channels between partitions | at most 10 um | 9.708 um | top-02 |
-| Scan chain length | at most 300 | bank 223, front end 269, top 167 | bank-08, front-04, top-03 |
-| Line and branch coverage | at least 90% | bank 100% and 100% | bank-08 |
-| Mutants caught | 85% and 70% | top 28/30 and 17/20, bank 29/30 and 18/20, front end 26/30 and 17/20 | bank-07, CI run of fe2f256 |
-| Die | derived | 231.498 x 475.470 um (110,070 um2) | top-02 |
-| Cells | about 115,000 | about 178,000 (4 x 30,220 final, 43,504 placed, 13,163 final) | bank-08, front-05, top-03 |
+| Channels between partitions | at most 10 um | 9.708 um | top-05 |
+| Scan chain length | at most 300 | bank 223, front end 269, top 167; 133 chains shifted through the engine | bank-09, front-07, top-05 |
+| Line and branch coverage | at least 90% | bank 100% and 100%, front end 100% and 99.67%, top 99.83% and 99.60% | bank-09, front-07, top-05 |
+| Mutants caught | 85% and 70% | bank 29/30 and 18/20, front end 26/30 and 17/20, top 28/30 and 17/20 | bank-09, front-07, top-05 |
+| Die | derived | 231.498 x 475.470 um (110,070 um2) | top-05 |
+| Cells | about 115,000 | 185,261 final (4 x 30,220, 50,742 and 13,639) | bank-09, front-07, top-05 |
 
 Closed: the specification and review table, both Murphi models, the RTL of
 every level at full size (frozen), the testbench with its figures, constraints
-in three modes with port budgets, synthesis and placement of every level, the
-floorplan and scan check, the four-state reset check, and the project's own
-scan shift simulation, SRAM-pin slack check, flat timing and layout figures,
-each seen to fail on its bad case. The bank is signed off: its whole
-`signoff` run on the final database and GDS of bank-08 printed SIGNOFF PASS
-(27 checks, among them drc, lvs, slack, electrical, IR, power, equivalence,
-gate-level simulation and mutants). The post-route ECO now places and routes
-hold buffers as well as swapping thresholds, which took the bank's hold at FF
-from -1.03 ps to +5.23 ps. The project's scan shift simulation (24 chains,
-longest 223) and flat timing (three modes at SS and FF, worst setup +3.3 ps,
-hold +6.4 ps) pass on the bank's final netlist.
+in three modes with port budgets, the floorplan and scan check, the
+four-state reset check, and the project's own scan shift simulation, SRAM-pin
+slack check, flat timing and layout figures, each seen to fail on its bad
+case. Every level now has a GDS and a whole `signoff` run on record, all
+built by make on an empty build folder in one working session (bank-09,
+front-07, top-05). The bank is signed off: its whole run printed SIGNOFF
+PASS (27 checks, among them drc, lvs, slack, electrical, IR, power,
+equivalence, gate-level simulation and mutants), with the same figures as
+bank-08.
 
-Open: the front end and the top are not signed off, and neither has had a
-whole `signoff` run yet. The front end's detailed route (front-06) took its
-35,283 violations of the first pass down to 5 in 46 passes and 4 h 13 min on
-14 threads, and then made no more progress; the 5 are shorts and spacing
-misses on M2 and M3 at the east pins and in the reorder unit. Its stage now
-ends after pass 45 and writes the database with them, so that the layout
-goes on to GDS and sign-off lists them; the running route of front-06 was
-ended and written from a debugger, as its record says. With extracted
-parasitics the front end read -157.7 ps of setup (TNS -123.4 ns), and the
-ECO's new threshold swaps (5,932 cells to SLVT) took it to -65.0 ps
-(TNS -1.03 ns); at global route the worst misses were the scan outputs,
-whose chains end far from their pins. The front end's ECO route, whose reroute of
-the nets around two pins without access left 240 violations after pass 16
-of 30, and its final database, GDS and views were running when this README
-was written, followed by the
-top's ECO and final stages on them, the whole sign-off runs of both levels
-and the project's own checks. The top is now built by make up to detailed
-route on early partition views (top-04, 0 violations), repeating top-03;
-its worst path after routing runs from the reset register to
-`m_result_tvalid` (-37.0 ps in top-03, -22.2 ps after the new ECO in a
-trial), and five slew misses of up to 24 ps were left in top-03. Flat
-timing across the hierarchy, the scan shift simulations of the front end
-and the top, the scan chain and BIST macro maps (`make scan-docs`) and the
-SRAM-pin slack and layout figures of those two levels wait for their final
-netlists, so `make signoff` does not yet pass. Three placement trials of
-the front end (output registers spread over a band, and cell padding)
-did not lower its global-route overflow (front-06), which points at its
-floorplan for the next pass. The placed engine is about 178,000 cells
-against the 115,000 planned, mainly because the front end's reorder unit
-needs 34,000 cells rather than 19,000 (Rionegro-HJE Design Review, finding
-I-1), and hold repair adds about 5,800 buffers to each bank.
+Open: the front end and the top are not signed off. Their misses stand in
+`signoff/pending`, each with its figure:
+
+- Front end (front-07, SIGNOFF FAIL, 19 checks passed). Its detailed route
+  ends after pass 15 so that the engine reaches GDS within a working
+  session, and leaves 156 violations (142 after the ECO), almost all in one
+  corner of the reorder unit; sign-off's routing, lvs (18 shorts) and drc
+  (3 markers) see them there. Setup misses by 44.7 ps at SS on 49 endpoints
+  after the ECO moved 4,797 cells to SLVT (routed: -102.0 ps in the flow's
+  extraction), and the scan output `scan_out[9]` misses its budget by
+  47.3 ps. One data pin's slew (341 ps against 320) and one clock pin's slew
+  at TT (73 ps against 60) are over. The rtl check finds 42 registers of the
+  RTL and 46 of the netlist without a partner and then reads most next
+  states as different, while equivalence with the synthesised netlist and
+  gate-level simulation pass; its cause is not traced. Four constant
+  outputs (the upper match credit bits, 0 by design) failed structure in
+  the whole run and are now listed, after which structure alone passed.
+- Top (top-05, SIGNOFF FAIL, 21 checks passed). It was placed, clocked and routed on the
+  partitions' early views and finished on their final views, where the ECO
+  mended a 113.7 ps setup miss with four SLVT swaps and a 10.4 ps hold miss
+  at FF with 27 buffers. Sign-off then failed: 21 pins over the slew limit
+  at SS, up to 2.02 ns on nets that the repair had buffered on the early
+  views, not yet traced; the top's own scan outputs, up to 813.6 ps over
+  their budget; static IR drop of 3.66% on VDD and 4.84% on VSS at the
+  front end, against 2.25%; one short among four request nets between
+  the front end and the crossbar; the front end's master in the top still
+  being the early LEF; gate-level simulation of the synthesised top from a
+  random start, where a bank's credit assertion fires in all 12 runs (the
+  12 runs on the final netlist pass); and the levels check, since the
+  front end has no passing run. Its drc check passed (on 231 of the die's
+  1,152 windows, as its note says), among 21 checks passed. The register
+  port's crossings were
+  listed under the names that the netlist gives their registers after this
+  run, and crossings alone then passed 11 of 11 items.
+- The front end's congestion: the global router keeps 57% of M2 and 55% of
+  M3 busy against 24% of M5, and a probe that keeps back 45% of M2 and 35%
+  of M3 moved a third of M2's demand upwards with no overflow (front-07,
+  section 3). That, not more passes, is the next change to the front end's
+  route.
+- The engine is about 185,000 cells against the 115,000 planned, mainly
+  because the front end's reorder unit needs 34,000 cells rather than
+  19,000 (Rionegro-HJE Design Review, finding I-1), hold repair adds about
+  5,800 buffers to each bank, and the clock tree and timing repair after
+  placement add 7,200 cells to the front end.
+
+The project's own checks on the final netlists and databases of bank-09,
+front-07 and top-05: the scan shift simulation passes through every chain
+of each level (bank 24 chains, front end 24, the engine 133 chains of 80 to
+269 flops); the SRAM pins' functional setup slack is at least 311.2 ps at
+SS against 30 ps at every level; the layout figures pass at every level
+(SLVT, utilisation, channels of 9.630 to 9.708 um, pin sides, routing
+layers), after the routing-layer rule was made to leave the top's supply
+pins on M8 and M9 out; flat timing of the engine with extracted parasitics
+fails: setup -772.6 ps at SS on the top's scan outputs in func and bist,
+and hold -5.6 ps at FF on 14 endpoints inside the front end at its tuple
+inputs. In shift mode setup passes and hold
+misses by the same 5.6 ps. So `make signoff` does not pass.
+
+
 
 ## Use
 
@@ -108,11 +140,11 @@ The test command, which CI runs through `.ci/run`, is:
 It runs `signoff run --only lock,design,bench,mutants` on every level, the
 bank's flow through global placement with the floorplan and scan check, and
 `signoff run --early` on the placed bank and on the synthesised front end and
-top, then the four-state reset simulation. On a clean clone of commit aa0bd52
-with an empty HOME it passed in 24 minutes on the machine's 15 cores. Later
-commits change flow stages that CI does not run (post-route ECO, detailed
-route), the top's make rules for its partition views, which CI reads but
-does not run, run records and this README; CI was not run again on them.
+top, then the four-state reset simulation. On a clean clone of commit 98d4ef4
+with an empty HOME it passed (exit 0) in 29 minutes, beside the top's
+sign-off run on eight of the machine's 15 cores. Later commits add the
+generated scan chain and BIST macro maps in `doc/`, run records and this
+README; CI was not run again on them.
 
 Other targets are given in the following table.
 
