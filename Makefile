@@ -73,13 +73,33 @@ OWN_CHECKS := check-reset check-reset-bad \
               flat-timing flat-timing-bad sram-slack sram-slack-bad \
               layout-figures layout-figures-bad bist-gate bist-gate-bad
 
+# The two partitions are built side by side, the front end on cores 0 to 7
+# and the bank on cores 8 to 14, each at a thread count of its own, which
+# fixes its results. While the top is built on cores 0 to 7, the partitions
+# are judged on the other seven; the top's run follows, since it reads their
+# verdicts.
+SIGNOFF_FRONT := FLOW_CPUS=0-7 FLOW_THREADS=8
+SIGNOFF_BANK  := FLOW_CPUS=8-14 FLOW_THREADS=7
+SIGNOFF_TOP   := FLOW_CPUS=0-7 FLOW_THREADS=8
+
 signoff:
-	$(MAKE) $(LEVEL_GDS) views-bank views-front
-	@status=0; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(THREADS) > build/signoff-$$level.log 2>&1 || status=1; \
+	@mkdir -p build
+	@$(MAKE) $(SIGNOFF_FRONT) build/hje_front/6_final.gds views-front > build/make-hje_front.log 2>&1 & front=$$!; \
+	$(MAKE) $(SIGNOFF_BANK) build/hje_bank/6_final.gds views-bank > build/make-hje_bank.log 2>&1; bank=$$?; \
+	wait $$front; front=$$?; \
+	grep -h '^FLOW ' build/make-hje_bank.log build/make-hje_front.log | grep -v '^FLOW STAGE'; \
+	if [ $$bank -ne 0 ] || [ $$front -ne 0 ]; then \
+	  tail -20 build/make-hje_bank.log build/make-hje_front.log; exit 1; fi
+	@$(MAKE) $(SIGNOFF_TOP) build/hje_top/6_final.gds > build/make-hje_top.log 2>&1 & top=$$!; \
+	status=0; \
+	for level in hje_bank hje_front; do \
+	  taskset -c 8-14 signoff run signoff/$$level.toml -j 7 > build/signoff-$$level.log 2>&1 || status=1; \
 	  tail -1 build/signoff-$$level.log; \
 	done; \
+	wait $$top || { tail -20 build/make-hje_top.log; exit 1; }; \
+	grep -h '^FLOW ' build/make-hje_top.log | grep -v '^FLOW STAGE'; \
+	signoff run signoff/hje_top.toml -j $(THREADS) > build/signoff-hje_top.log 2>&1 || status=1; \
+	tail -1 build/signoff-hje_top.log; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 

@@ -264,3 +264,19 @@ the plan or in its first implementation. They are given in the following table.
        top's result stage). Only assertion logic changes, and it has no load in
        synthesis.
      - Sign-off gatesim of the top, and the bench at every level
+   * - I-9
+     - The sign-off check of the front end's netlist against its RTL (rtl)
+       pairs registers by name. Synthesis names the words of a small
+       unpacked array as one packed word (``token_kind_q[k][b]`` became
+       ``token_kind_q[0][2k+b]``, and ``token_valid_q``, ``token_pair_q``,
+       ``queue_valid_q`` and ``window_q`` alike), so 39 RTL registers had no
+       partner, and from them 4,937 of 6,413 next states read as different in
+       front-09 and front-10, while equiv and gatesim passed.
+     - Minor
+     - Those five arrays are declared packed in the output and reorder units.
+       The logic is the same; only the declarations change. The rtl check on
+       the synthesised netlist of the changed RTL then proved every output
+       and register, 12 hash registers resting on the check's random cycles
+       (run in a side checkout, ``signoff run --only rtl`` on the floorplan
+       database, 169 s), and the bench passed 15 of 15 at the front end.
+     - Sign-off rtl of the front end

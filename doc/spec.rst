@@ -602,14 +602,20 @@ outline follows from its macros and its cell area.
   the node macros and their halos is 105.894 - 2 x 1.08 - 2 x 16.72 - 2 x 2.0
   = 66.3 um wide.
 
-The front end keeps the planned proportion of 100 to 72, since it fills the
-west end of the middle strip.
+The front end fills the west end of the middle strip, and its height is the
+strip's, so it sets the die's height. Its core is held at 350 rows, 94.50 um,
+the height that the planned proportion of 100 to 72 gave at front-07's cell
+area, and its width follows from 56% utilisation.
 
-* The core is (5,893.6 + 1,030.0) / 0.56 = 12,364 um2.
-* Its height is the square root of 12,364 x 72 / 100, 94.35 um, which rounds up
-  to 350 rows, 94.50 um. Its width is 12,364 / 94.50 = 130.83 um, 130.842 um on
-  the site grid.
-* With the margin the front end is 133.002 x 96.660 um.
+* At front-07's cell area the core is (5,893.6 + 1,030.0) / 0.56 = 12,364 um2.
+  The square root of 12,364 x 72 / 100 is 94.35 um, which rounds up to the
+  350 rows. The width is 12,364 / 94.50 = 130.83 um, 130.842 um on the site
+  grid, and with the margin the front end is 133.002 x 96.660 um.
+* Synthesis of later RTL gave other cell areas (6,011.9 um2 from commit
+  f9088c1, for a die of 134.136 x 97.470 um in the proportion). A height that
+  followed the proportion would have moved the die's height by 0.8 um, and
+  its area past the goal of 110,100 um2, so the height is held and only the
+  width moves (135.270 x 96.660 um at 6,011.9 um2).
 
 The measured cell area of the front end is nearly twice the planned 3,040 um2,
 so its outline is 33 um wider and 25 um taller than planned. The bank's cell

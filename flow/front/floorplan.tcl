@@ -15,10 +15,15 @@ set_parasitic_model
 # ==============================================================================
 # Outline
 # ==============================================================================
-# The front end fills the west end of the top's middle strip, so it keeps the
-# planned 100 by 72 um proportion and takes its size from 56% utilisation.
+# The front end fills the west end of the top's middle strip, and its height
+# is the strip's, so it sets the die's height. It is held at 350 rows
+# (94.5 um), the height of the 100 by 72 um proportion at front-10's
+# synthesis, and the width follows from 56% utilisation. The synthesised
+# cell area moves between runs (5,894 um2 in front-10, 6,012 um2 from the RTL
+# of commit f9088c1 at two threads), and a proportion held instead would move
+# the die's height with it, past the die-area goal of 110,100 um2.
 set utilisation  0.56
-set aspect       [expr {100.0 / 72.0}]
+set core_rows    350
 set margin       1.08
 set halo         2.0
 set row_height   0.27
@@ -27,7 +32,7 @@ set site_width   0.054
 set cell_area    [expr {[standard_cell_area] + [scan_swap_growth]}]
 set hard_area    [macro_area]
 set core_area    [expr {($cell_area + $hard_area) / $utilisation}]
-set core_height  [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]
+set core_height  [expr {$core_rows * $row_height}]
 set core_width   [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
 set die_width    [expr {$core_width + 2 * $margin}]
 set die_height   [expr {$core_height + 2 * $margin}]

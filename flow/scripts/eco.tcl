@@ -111,13 +111,16 @@ foreach pin_name [slew_violators] {
 # ------------------------------------------------------------------------------
 # Cells on a path that misses setup at the slow corner move to SLVT, the
 # launching register included. The capturing register, macros and the
-# clock tree keep their masters. The swaps are made in this session too, so
+# clock tree keep their masters. Paths within 10 ps count, and up to five
+# an endpoint, since the ECO's own route moves setup by tens of ps and a
+# swap on an endpoint's worst path leaves the next one behind it (front-10).
+# The swaps are made in this session too, so
 # that the next round and the hold search below see them. Rounds stop when
 # no missing path has a cell left to swap.
 proc setup_swap_candidates {} {
   set names {}
-  foreach path_end [find_timing_paths -path_delay max -scenes slow -slack_max 0 \
-                      -group_path_count 20000 -endpoint_path_count 1] {
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -slack_max 10 \
+                      -group_path_count 20000 -endpoint_path_count 5] {
     set pins [[$path_end path] pins]
     foreach pin [lrange $pins 0 end-1] {
       set cell [get_cells -quiet -of_objects $pin]
@@ -244,12 +247,30 @@ report_corner_timing sized
 # timing reads a block's hold a few ps worse than the block alone.
 set hold_margin  6
 set setup_needed 60
+# At the top, an input pin of a partition is judged through the partition's
+# timing view, and flat timing read 13.7 ps less hold there (top-07b with
+# bank-09: -7.8 ps flat at u_bank2's BIST inputs against +5.9 ps at the top
+# alone), as the view carries no derate or clock pessimism of the partition's
+# own clock tree. Such pins get that much more margin.
+set partition_margin [expr {$design eq "hje_top" ? $hold_margin + 14 : $hold_margin}]
+proc hold_margin_of {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    return $::hold_margin
+  }
+  set cell [get_cells -quiet -of_objects $pin]
+  if {[llength $cell] == 1 && [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+    return $::partition_margin
+  }
+  return $::hold_margin
+}
 # The path ends of one search are gone once the next one runs, so the
 # endpoints are listed before their setup slack is looked up.
 set hold_ends {}
 # Both corners: the threshold swaps above speed up paths at SS too, and
 # front-09 then read -26.5 ps of hold at SS on a scan input.
-foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin \
+foreach path_end [find_timing_paths -path_delay min \
+                    -slack_max [expr {max($hold_margin, $partition_margin)}] \
                     -group_path_count 1000 -endpoint_path_count 1] {
   lappend hold_ends [get_full_name [$path_end pin]] [expr {1e12 * [$path_end slack]}]
 }
@@ -261,6 +282,10 @@ foreach {name hold} $hold_ends {
     continue
   }
   dict set listed $name 1
+  set margin [hold_margin_of $name]
+  if {$hold >= $margin} {
+    continue
+  }
   set setup_end [find_timing_paths -path_delay max -scenes slow -to [get_pins $name]]
   if {[llength $setup_end] == 0} {
     set setup "no setup check"
@@ -272,7 +297,7 @@ foreach {name hold} $hold_ends {
     }
     set setup [format "setup %.1f ps" $slack]
   }
-  set count [expr {min(3, 1 + int(($hold_margin - $hold) / 15.0))}]
+  set count [expr {min(3, 1 + int(($margin - $hold) / 15.0))}]
   for {set buffer 0} {$buffer < $count} {incr buffer} {
     puts $holds $name
   }
@@ -311,3 +336,26 @@ close $swaps
 # routes the hold buffers.
 exec openroad -exit -no_init -threads [thread_count] $::env(FLOW_DIR)/scripts/eco_swap.tcl \
   >@ stdout 2>@ stderr
+
+# ------------------------------------------------------------------------------
+# Timing again on the ECO's own route
+# ------------------------------------------------------------------------------
+# The route of the hold buffers and resized cells moves setup by tens of ps
+# (front-10: -44.5 ps here, -73.4 ps on the final database), so the routed
+# ECO database is timed again and threshold swaps are made on it until none
+# is left, at most four rounds (eco_retime.tcl).
+for {set round 1} {$round <= 4} {incr round} {
+  set ::env(RETIME_ROUND) $round
+  set ::env(RETIME_MODE) find
+  exec openroad -exit -no_init -threads [thread_count] $::env(FLOW_DIR)/scripts/eco_retime.tcl \
+    >@ stdout 2>@ stderr
+  set channel [open $build/5_3_eco.retime]
+  set listed [llength [lsearch -all -inline -not [split [read $channel] \n] {}]]
+  close $channel
+  if {$listed == 0} {
+    break
+  }
+  set ::env(RETIME_MODE) apply
+  exec openroad -exit -no_init -threads [thread_count] $::env(FLOW_DIR)/scripts/eco_retime.tcl \
+    >@ stdout 2>@ stderr
+}

@@ -144,6 +144,20 @@ if {[llength $hold_pins] > 0 || [llength $resized] > 0 || [llength $tails] > 0} 
     set iterm [sta::sta_to_db_pin $pin]
     lappend touched [$iterm getNet]
     lassign [$iterm getAvgXY] found x y
+    # On a long net the buffer stands halfway to the driver, so that neither
+    # half carries the whole wire: top-07b's buffer at the pin of
+    # u_bank2/scan_in[1] read 414 ps of slew at its input, at the end of the
+    # scan-in net from the die's edge.
+    set driver [net_driver [$iterm getNet]]
+    if {$driver ne {}} {
+      set box [$driver getBBox]
+      set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+      set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {abs($dx - $x) + abs($dy - $y) > [dbu 40]} {
+        set x [expr {($x + $dx) / 2}]
+        set y [expr {($y + $dy) / 2}]
+      }
+    }
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
       -location [list [microns $x] [microns $y]] \
       -buffer_name eco_hold_$index -net_name eco_hold_net_$index

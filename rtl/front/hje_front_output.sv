@@ -95,10 +95,12 @@ module hje_front_output
   // ==========================================================================
 
   // Stage 0 holds the collar cycle, stage 1 the macro read, stage 2 the row
-  logic       token_valid_q [3];
-  logic [1:0] token_kind_q [3];
-  logic [7:0] token_seq_q [3];
-  logic       token_pair_q [3];
+  // The one- and two-bit stages are packed, so that the stage registers
+  // keep the same names in the RTL and in the synthesised netlist.
+  logic [2:0]       token_valid_q;
+  logic [2:0][1:0]  token_kind_q;
+  logic [7:0]       token_seq_q [3];
+  logic [2:0]       token_pair_q;
   logic [7:0] retire_q;
 
   always_ff @(posedge clk) begin
@@ -149,7 +151,7 @@ module hje_front_output
   assign enter_bank  = token_valid_q[2] ? {token_pair_q[2], match_bank_low} : direct_bank;
   assign enter_rowid = token_valid_q[2] ? match_rowid : direct_rowid;
 
-  logic        queue_valid_q [QUEUE];
+  logic [QUEUE-1:0] queue_valid_q;
   logic [1:0]  queue_kind_q [QUEUE];
   logic [7:0]  queue_seq_q [QUEUE];
   logic [1:0]  queue_bank_q [QUEUE];

@@ -211,7 +211,7 @@ module hje_front_reorder
   // registers, so the retire decision starts from flops. The two numbers
   // after them are read from the table and can enter the window in the
   // same cycle as the scan moves by two.
-  logic [1:0] window_q [2];
+  logic [1:0][1:0] window_q;
   logic [1:0] listed_q;
   logic [6:0] ahead_q;
   logic [5:0] even_index;
