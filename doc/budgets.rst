@@ -138,3 +138,44 @@ the south edge.
 Every boundary also carries a driver (``BUFx2_ASAP7_75t_R``, and
 ``BUFx4_ASAP7_75t_R`` on ``clk``) and a load of 5 fF on each output, for the
 top's wire up to its first repeater.
+
+6. Budgets used by the routed design
+====================================
+
+``make budget-use`` reads the flat timing of the whole engine (every
+partition's final netlist and SPEF under the top's, at SS, in the func and
+bist modes) and takes, for each partition instance and port group above, the
+worst setup path through the group's pins. It splits that path where it
+leaves the launching level and where it enters the capturing level
+(``scripts/budget_paths.tcl`` and ``scripts/budget_use.py``):
+
+* inside: the partition's own part, the capture from its pin to the
+  register's input plus the setup time for an input, the launch from the
+  register's clock to its pin for an output. Its budget is the share of the
+  period that the group keeps inside: 100% less the group's delay and the
+  3% of uncertainty.
+* outside: the rest, the other level's launch or capture and the top's wire
+  and repeaters, with the clock skew between the two registers. Its budget is
+  the group's delay.
+
+Each path's parts, the uncertainty and the clock pessimism removed are
+checked to add up to the period less the slack. A path from or to a die pin
+counts the pin's external delay from the capturing register's clock, so for
+the tuple groups the outside figure also holds that register's clock
+insertion, and the split there shows only where the slack lies. The scan
+groups are timed in the shift mode by the flat timing check and are not
+split here. The table is generated (``doc/budget_use.rst``, by
+``scripts/budget_use.py``); the run that it comes from is named below it.
+
+.. include:: budget_use.rst
+
+The table above comes from top-07b with the final netlists of front-10 and
+bank-09 (flow of commit 68cae7f). There, every group met its timing but the
+front end's responses (``u_front`` ``Responses``, -25.8 ps): the path from the
+top's response stage for bank 2 (``u_xbar/g_lane[2].u_rsp_stage``) to the
+front end's response register spent 382 ps inside the front end against its
+320 ps and 627 ps outside, of which 98 ps is the top's launch clock arriving
+after the front end's capture clock. The bank's outputs use up to 279 ps of
+their 250 ps inside (the status and BIST result registers sit far from their
+pins), and the resets use up to 563 ps of their 670 ps, each with its slack
+met. The figures of the release run replace these when it is recorded.

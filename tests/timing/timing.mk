@@ -154,3 +154,34 @@ layout-figures-bad:
 	  || { echo "check missed the broken $$rule rule"; exit 1; }; done
 	@for rule in channel pin-side; do grep -q "^CHECK FAIL $$rule" $(LAYOUT_BAD)/hje_top.log \
 	  || { echo "check missed the broken $$rule rule"; exit 1; }; done
+
+# ----------------------------------------------------------------------------
+# Use of the partition port budgets
+# ----------------------------------------------------------------------------
+# The worst flat setup path of each partition port group at SS, in func and
+# bist, split into the launching level's, the top's and the capturing
+# level's parts (scripts/budget_use.py). The table is included in the budget
+# document. The bad case names a pin group that the design lacks, which must
+# fail.
+BUDGET_OUT := $(TIMING_BUILD)/budget
+BUDGET_DOC := doc/budget_use.rst
+
+.PHONY: budget-use budget-use-bad
+budget-use:
+	@status=0; \
+	for mode in func bist; do \
+	  $(call timing_sta,scripts/budget_paths.tcl,hje_top,$(TIMING_TOP_BLOCKS),$$mode,slow,$(BUDGET_OUT)/$$mode,$(BUDGET_OUT)/$$mode.log) \
+	    || status=1; \
+	  grep -h '^TIMING \(FAIL\|RESULT\)' $(BUDGET_OUT)/$$mode.log || { tail -3 $(BUDGET_OUT)/$$mode.log; status=1; }; \
+	done; \
+	[ $$status -eq 0 ] && python3 scripts/budget_use.py 1000 $(BUDGET_OUT)/budget_use.csv $(BUDGET_DOC) \
+	  $(BUDGET_OUT)/func $(BUDGET_OUT)/bist
+
+budget-use-bad:
+	@mkdir -p $(BUDGET_OUT)/bad
+	-@$(call timing_sta,scripts/budget_paths.tcl,hje_top,$(TIMING_TOP_BLOCKS),func,slow,$(BUDGET_OUT)/bad,$(BUDGET_OUT)/bad/func.log,BUDGET_EXTRA_PIN=sts_no_such_pin)
+	@grep -h '^TIMING \(FAIL\|RESULT\)' $(BUDGET_OUT)/bad/func.log
+	@grep -q '^TIMING FAIL pins: u_bank0: no pin matches sts_no_such_pin' $(BUDGET_OUT)/bad/func.log \
+	  || { echo "missed the pin group that the design lacks"; exit 1; }
+	@grep -q '^TIMING RESULT FAIL' $(BUDGET_OUT)/bad/func.log || { echo "passed without the group's pins"; exit 1; }
+	@echo "budget-use-bad: the missing pin group failed the run, as it must"
