@@ -11,6 +11,13 @@ FLOW_LOGS    := build/flow
 # line. DFFHQx4 is barred because it has no scan twin.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
+# The front end's synthesis also leaves out the AND-OR cells of six inputs
+# and more. In the rebuild of commit 9b6338b, 1,213 OA33x2 (913 in front-10)
+# gathered in the reorder unit's entry selection, 186 of them in one 10 um
+# square, where 204 of the detailed router's 422 violations after pass 10
+# lay; the route was still at 236 after pass 16, at 12 minutes a pass.
+hje_front_DONT_USE := OA33x2_* AO33x2_* OA222x2_* AO222x2_* AO322x2_* AO331x* AO332x* AO333x* OA331x* OA332x* OA333x*
+
 FLOW_SCRIPTS := flow/scripts/load.tcl
 
 # ------------------------------------------------------------------------------
@@ -59,14 +66,14 @@ flow_rtl = rtl/hje_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard 
 define flow_level
 
 build/$(1)/stamps/synth: FORCE
-	$$(call flow_stamp,$$(call flow_rtl,$(1)) flow/synth.mk flow/$$($(1)_UNIT)/config.mk,$(FLOW_DONT_USE) $$(call flow_rtl,$(1)))
+	$$(call flow_stamp,$$(call flow_rtl,$(1)) flow/synth.mk flow/$$($(1)_UNIT)/config.mk,$(FLOW_DONT_USE) $$($(1)_DONT_USE) $$(call flow_rtl,$(1)))
 
 build/$(1)/1_synth.v: build/$(1)/stamps/synth
 	@mkdir -p $(FLOW_LOGS)
 	taskset -c $$(FLOW_CPUS) $$(MAKE) --no-print-directory -C $$(FLOW_HOME) \
 	  DESIGN_CONFIG=$$(CURDIR)/flow/$$($(1)_UNIT)/config.mk PROJECT_ROOT=$$(CURDIR) \
 	  WORK_HOME=$$(CURDIR)/build/$(1)/orfs NUM_CORES=$$(FLOW_THREADS) \
-	  SDC_FILE=$$(CURDIR)/$$($(1)_SDC) DONT_USE_CELLS='$$(FLOW_DONT_USE)' \
+	  SDC_FILE=$$(CURDIR)/$$($(1)_SDC) DONT_USE_CELLS='$$(FLOW_DONT_USE) $$($(1)_DONT_USE)' \
 	  clean_synth do-yosys-canonicalize do-yosys > $$(FLOW_LOGS)/$(1).synth.log 2>&1 \
 	  || { tail -30 $$(FLOW_LOGS)/$(1).synth.log; exit 1; }
 	cp build/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $$@
