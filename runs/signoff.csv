@@ -3,18 +3,18 @@ hje_bank,bench_bist_cycles,5210
 hje_bank,bench_probe_latency_cycles,16
 hje_bank,bench_tuples_per_cycle,1
 hje_bank,bench_walk_step_cycles,3
-hje_bank,cell_area_um2,4264.96
-hje_bank,core_area_um2,17897.2
-hje_bank,die_area_um2,18498.6
+hje_bank,cell_area_um2,4236.76
+hje_bank,core_area_um2,17878.6
+hje_bank,die_area_um2,18479.8
 hje_bank,excepted_endpoints,0
 hje_bank,exceptions,5
-hje_bank,hold_slack_ns,0.005228
+hje_bank,hold_slack_ns,0.006048
 hje_bank,period_ns,1
-hje_bank,power_mw,48.4874
-hje_bank,setup_slack_ns,0.008911
-hje_bank,synth_cells,22705
+hje_bank,power_mw,48.4226
+hje_bank,setup_slack_ns,0.015288
+hje_bank,synth_cells,22618
 hje_bank,timed_endpoints,34393
-hje_bank,wire_length_um,225655
+hje_bank,wire_length_um,225104
 hje_front,bench_bist_cycles,5210
 hje_front,bench_probe_latency_cycles,16
 hje_front,bench_tuples_per_cycle,1
