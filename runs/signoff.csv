@@ -19,18 +19,18 @@ hje_front,bench_bist_cycles,5210
 hje_front,bench_probe_latency_cycles,16
 hje_front,bench_tuples_per_cycle,1
 hje_front,bench_walk_step_cycles,3
-hje_front,cell_area_um2,6602.7
-hje_front,core_area_um2,12364.6
-hje_front,die_area_um2,12856
+hje_front,cell_area_um2,6695.57
+hje_front,core_area_um2,12548.3
+hje_front,die_area_um2,13043.9
 hje_front,excepted_endpoints,0
 hje_front,exceptions,5
-hje_front,hold_slack_ns,0.004507
+hje_front,hold_slack_ns,-0.008539
 hje_front,period_ns,1
-hje_front,power_mw,41.4287
-hje_front,setup_slack_ns,-0.073442
-hje_front,synth_cells,42040
+hje_front,power_mw,41.5642
+hje_front,setup_slack_ns,-0.006234
+hje_front,synth_cells,43326
 hje_front,timed_endpoints,40556
-hje_front,wire_length_um,417157
+hje_front,wire_length_um,438993
 hje_top,bench_bist_cycles,5210
 hje_top,bench_probe_latency_cycles,16
 hje_top,bench_tuples_per_cycle,1

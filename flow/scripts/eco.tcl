@@ -4,6 +4,7 @@
 # ==============================================================================
 
 source $::env(FLOW_DIR)/scripts/load.tcl
+source $::env(FLOW_DIR)/scripts/eco_procs.tcl
 
 read_db $build/5_2_route.odb
 read_corner_libs
@@ -45,38 +46,7 @@ proc slew_violators {} {
   return $pins
 }
 
-proc cell_drive {name} {
-  if {![regexp {^(.+?)x(\d+)(p\d+)?(f?)_ASAP7_75t_(SL|L|R)$} $name -> family whole fraction fast vt]} {
-    return {}
-  }
-  set drive [expr {$whole + ($fraction eq {} ? 0.0 : 0.5) + ($fast eq {} ? 0.0 : 0.1)}]
-  return [list $family $drive $vt]
-}
 
-proc stronger_master {name} {
-  set own [cell_drive $name]
-  if {$own eq {}} {
-    return {}
-  }
-  lassign $own family drive vt
-  set best {}
-  set best_drive {}
-  foreach lib_cell [get_lib_cells -quiet */${family}x*_ASAP7_75t_$vt] {
-    set candidate [get_name $lib_cell]
-    if {[string match *xp* $candidate] || [string match *x1p* $candidate]} {
-      continue
-    }
-    set other [cell_drive $candidate]
-    if {$other eq {} || [lindex $other 0] ne $family || [lindex $other 1] <= $drive} {
-      continue
-    }
-    if {$best_drive eq {} || [lindex $other 1] < $best_drive} {
-      set best $candidate
-      set best_drive [lindex $other 1]
-    }
-  }
-  return $best
-}
 
 set swaps [open $build/5_3_eco.swaps w]
 foreach pin_name [slew_violators] {
@@ -132,15 +102,6 @@ proc setup_swap_candidates {} {
   return [dict keys $names]
 }
 
-proc drives_clock {inst} {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-      return 1
-    }
-  }
-  return 0
-}
 
 set setup_swapped 0
 for {set round 1} {$round <= 6} {incr round} {
@@ -179,58 +140,8 @@ report_corner_timing swapped
 # stays only if the total negative slack falls and the worst slack does
 # not get worse. The new sizes are legalised and their nets routed again in
 # eco_swap.tcl.
-proc upsize_candidates {} {
-  set names {}
-  foreach path_end [find_timing_paths -path_delay max -scenes slow -slack_max 0 \
-                      -group_path_count 2000 -endpoint_path_count 1] {
-    foreach pin [[$path_end path] pins] {
-      if {[get_property $pin direction] ne "output"} {
-        continue
-      }
-      set cell [get_cells -quiet -of_objects $pin]
-      if {[llength $cell] == 1} {
-        dict set names [get_full_name $cell] 1
-      }
-    }
-  }
-  return [dict keys $names]
-}
 
-set slow_scene [sta::find_scene slow]
-set upsized [dict create]
-for {set round 1} {$round <= 4 && [sta::worst_slack_scene $slow_scene max] < 0} {incr round} {
-  set kept 0
-  foreach name [upsize_candidates] {
-    set inst [[block] findInst $name]
-    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [drives_clock $inst]} {
-      continue
-    }
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(S?DFF|SDF|ICG)} $master]} {
-      continue
-    }
-    set stronger [stronger_master $master]
-    if {$stronger eq {}} {
-      continue
-    }
-    set wns [sta::worst_slack_scene $slow_scene max]
-    set tns [sta::total_negative_slack_scene_cmd $slow_scene max]
-    replace_cell $name $stronger
-    if {[sta::total_negative_slack_scene_cmd $slow_scene max] > $tns + 1e-13
-        && [sta::worst_slack_scene $slow_scene max] >= $wns} {
-      dict set upsized $name $stronger
-      incr kept
-    } else {
-      replace_cell $name $master
-    }
-  }
-  puts [format "FLOW ECO upsizing round %d: %d cells kept, setup WS %.1f ps TNS %.1f ps" \
-    $round $kept [expr {1e12 * [sta::worst_slack_scene $slow_scene max]}] \
-    [expr {1e12 * [sta::total_negative_slack_scene_cmd $slow_scene max]}]]
-  if {$kept == 0} {
-    break
-  }
-}
+set upsized [upsize_paths ""]
 dict for {name master} $upsized {
   puts $swaps "$name $master"
 }
@@ -358,4 +269,40 @@ for {set round 1} {$round <= 4} {incr round} {
   set ::env(RETIME_MODE) apply
   exec openroad -exit -no_init -threads [thread_count] $::env(FLOW_DIR)/scripts/eco_retime.tcl \
     >@ stdout 2>@ stderr
+}
+
+# Hold misses that the route left get buffers, and setup misses whose cells
+# are all SLVT get larger sizes, in a second pass on the ECO database
+# (eco_retime.tcl, mode holds; eco_swap.tcl), which is then timed again.
+set ::env(RETIME_MODE) holds
+exec openroad -exit -no_init -threads [thread_count] $::env(FLOW_DIR)/scripts/eco_retime.tcl \
+  >@ stdout 2>@ stderr
+set listed 0
+foreach list {holds swaps} {
+  set channel [open $build/5_3_eco2.$list]
+  incr listed [llength [lsearch -all -inline -not [split [read $channel] \n] {}]]
+  close $channel
+}
+if {$listed > 0} {
+  set ::env(ECO_BASE)   5_3_eco
+  set ::env(ECO_LISTS)  5_3_eco2
+  set ::env(ECO_PREFIX) eco_hold2
+  exec openroad -exit -no_init -threads [thread_count] $::env(FLOW_DIR)/scripts/eco_swap.tcl \
+    >@ stdout 2>@ stderr
+  # Threshold swaps once more on the second pass's route
+  for {set round 5} {$round <= 6} {incr round} {
+    set ::env(RETIME_ROUND) $round
+    set ::env(RETIME_MODE) find
+    exec openroad -exit -no_init -threads [thread_count] $::env(FLOW_DIR)/scripts/eco_retime.tcl \
+      >@ stdout 2>@ stderr
+    set channel [open $build/5_3_eco.retime]
+    set swaps_left [llength [lsearch -all -inline -not [split [read $channel] \n] {}]]
+    close $channel
+    if {$swaps_left == 0} {
+      break
+    }
+    set ::env(RETIME_MODE) apply
+    exec openroad -exit -no_init -threads [thread_count] $::env(FLOW_DIR)/scripts/eco_retime.tcl \
+      >@ stdout 2>@ stderr
+  }
 }

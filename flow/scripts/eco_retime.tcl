@@ -13,6 +13,7 @@
 # the two steps until no swap is left.
 
 source $::env(FLOW_DIR)/scripts/load.tcl
+source $::env(FLOW_DIR)/scripts/eco_procs.tcl
 
 set mode  $::env(RETIME_MODE)
 set round $::env(RETIME_ROUND)
@@ -64,6 +65,62 @@ file delete $spef_name
 report_corner_timing "retime$round"
 
 # ------------------------------------------------------------------------------
+# Hold left by the ECO's route
+# ------------------------------------------------------------------------------
+# The hold buffers of eco.tcl are chosen before the ECO's route, and that
+# route can move a shortest path under the limit again (front-12: a scan
+# input to its first flop went from +21.1 to -10.3 ps at SS when the cells
+# around it were resized and their nets routed again). In this mode the
+# endpoints under the ECO's hold margin at either corner are listed for a
+# second buffer pass, where the slow corner leaves them 60 ps of setup.
+# The hold list is made first, since the trial sizes below stay in this
+# session.
+if {$mode eq "holds"} {
+  set hold_margin  6
+  set setup_needed 60
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+    lappend ends [get_full_name [$path_end pin]] [expr {1e12 * [$path_end slack]}]
+  }
+  set listed [dict create]
+  set channel [open $build/5_3_eco2.holds w]
+  set count 0
+  foreach {name hold} $ends {
+    set pin [get_pins -quiet $name]
+    if {[dict exists $listed $name] || [llength $pin] != 1} {
+      continue
+    }
+    dict set listed $name 1
+    set setup_end [find_timing_paths -path_delay max -scenes slow -to $pin]
+    if {[llength $setup_end] > 0 && 1e12 * [[lindex $setup_end 0] slack] < $setup_needed} {
+      puts [format "FLOW ECO hold %s %.1f ps left after the route, setup too small" $name $hold]
+      continue
+    }
+    set buffers [expr {min(3, 1 + int(($hold_margin - $hold) / 15.0))}]
+    for {set buffer 0} {$buffer < $buffers} {incr buffer} {
+      puts $channel $name
+    }
+    incr count
+    puts [format "FLOW ECO %d hold buffers for %s after the route (hold %.1f ps)" $buffers $name $hold]
+  }
+  close $channel
+  puts "FLOW ECO $count endpoints under the hold margin after the route"
+
+  # Where setup still misses with every cell on the path in SLVT (front-12:
+  # -6.2 ps behind a six-stage buffer tree at fanout ten), those cells go up
+  # one size on trial, to be legalised and routed in the second pass.
+  set upsized [upsize_paths "after the route "]
+  set channel [open $build/5_3_eco2.swaps w]
+  dict for {name master} $upsized {
+    puts $channel "$name $master"
+  }
+  close $channel
+  puts "FLOW ECO [dict size $upsized] cells sized up after the route"
+  exit 0
+}
+
+# ------------------------------------------------------------------------------
 # Setup swaps
 # ------------------------------------------------------------------------------
 # Paths within the margin count, and up to five paths an endpoint, since a
@@ -72,15 +129,6 @@ report_corner_timing "retime$round"
 set setup_margin 10
 set hold_floor   4
 
-proc drives_clock {inst} {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-      return 1
-    }
-  }
-  return 0
-}
 
 # The capturing register counts too: an SLVT flop needs less setup time, and
 # the hold check below takes the swap back where its faster output breaks a

@@ -5,14 +5,20 @@
 
 source $::env(FLOW_DIR)/scripts/load.tcl
 
-read_db $build/5_2_route.odb
+# The first pass works on the routed database. A second pass, for hold
+# misses that the ECO's own route left (eco.tcl), works on the ECO database
+# with its own lists and buffer names.
+set base   [expr {[info exists ::env(ECO_BASE)] ? $::env(ECO_BASE) : "5_2_route"}]
+set stem   [expr {[info exists ::env(ECO_LISTS)] ? $::env(ECO_LISTS) : "5_3_eco"}]
+set prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco_hold"}]
+read_db $build/$base.odb
 
 # ------------------------------------------------------------------------------
 # Threshold swaps
 # ------------------------------------------------------------------------------
 set swapped 0
 set widths [dict create]
-set swaps [open $build/5_3_eco.swaps]
+set swaps [open $build/$stem.swaps]
 # A line is read as text, not as a Tcl list, so that the backslashes of an
 # escaped name (u_xbar/g_lane\[2\]...) reach findInst as the database holds
 # them.
@@ -105,7 +111,7 @@ if {$design eq "hje_front"} {
 # ------------------------------------------------------------------------------
 # Hold buffers
 # ------------------------------------------------------------------------------
-set holds [open $build/5_3_eco.holds]
+set holds [open $build/$stem.holds]
 set hold_pins [lsearch -all -inline -not [split [read $holds] \n] {}]
 close $holds
 
@@ -160,7 +166,7 @@ if {[llength $hold_pins] > 0 || [llength $resized] > 0 || [llength $tails] > 0} 
     }
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
       -location [list [microns $x] [microns $y]] \
-      -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+      -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
     lappend touched [$iterm getNet]
     incr index
   }
