@@ -14,12 +14,14 @@ channel, and the register port, clocks, resets and test pins are on the south
 edge. Its function at the ports is specified in "Rionegro-HJE Interface".
 
 Every figure below names the run it comes from. The current records are
-bank-09 (``hje_bank``), front-07 (``hje_front``) and top-05 (``hje_top``),
+bank-11 (``hje_bank``), front-12 (``hje_front``) and top-08 (``hje_top``),
 with their run records in ``runs/``, the run table ``runs/runs.csv`` and the
-sign-off figures ``runs/signoff.csv``. The figures will be refreshed from the
-release run. The engine is not signed off yet. Front-07 and top-05 end in
-SIGNOFF FAIL, and their misses stand in ``signoff/pending``. Those that
-concern integration are noted in the sections below.
+sign-off figures ``runs/signoff.csv``; where a figure still comes from an
+older run (bank-09, front-07, top-05), the table says so. The figures will be
+refreshed from the release run, which has not been made. The bank is signed
+off (bank-11). The front end (front-12) and the top (top-08) are not, and
+their misses stand in ``signoff/pending``. Those that concern integration
+are noted in the sections below.
 
 The kit's Liberty for the SRAM macros is typical only (218 ps read at every
 corner). Every figure that rests on it is an estimate: the timing of paths
@@ -32,8 +34,8 @@ therefore every power and IR-drop figure of this document.
 2.1 Outline
 -----------
 
-The engine is a rectangle of 231.498 x 475.470 um (110,070 um2, top-05), so
-sixteen engines take 1.761 mm2. The derivation from the partition outlines is
+The engine is a rectangle of 231.282 x 475.470 um (109,968 um2, top-08), so
+sixteen engines take 1.760 mm2. The derivation from the partition outlines is
 in "Rionegro-HJE Specification", section 10. The engine routes signals on M2
 to M7 and carries its supply mesh on M8 and M9, so it uses every routing layer
 of the kit and the chip routes nothing over it.

@@ -585,13 +585,15 @@ given in the following table, with the cell area from the flow's
 =============  ============  ==========  ===============  =================  ========
 Block          Cell area     Macro area  Planned outline  Measured outline   Run
 =============  ============  ==========  ===============  =================  ========
-``hje_bank``   3,495.7 um2   6,524.4     about 98 x 180   105.894 x 174.690  bank-09
-``hje_front``  5,893.6 um2   1,030.0     about 100 x 72   133.002 x 96.660   front-07
-``hje_top``    1,466.0 own   partitions  about 216 x 462  231.498 x 475.470  top-05
+``hje_bank``   3,483.8 um2   6,524.4     about 98 x 180   105.786 x 174.690  bank-11
+``hje_front``  5,994.9 um2   1,030.0     about 100 x 72   134.946 x 96.660   front-12
+``hje_top``    1,465.5 own   partitions  about 216 x 462  231.282 x 475.470  top-08
 =============  ============  ==========  ===============  =================  ========
 
-The bank's floorplan line is the same in bank-07 and bank-09. The bank
-outline follows from its macros and its cell area.
+The bank's floorplan line was the same in bank-07 and bank-09 (3,495.7 um2,
+105.894 um wide); the RTL of commit f7e08f9, whose changes touch only
+assertion logic, synthesises to 3,483.8 um2 (bank-11). The bank outline
+follows from its macros and its cell area; the figures below are bank-09's.
 
 * Two node macros (16.72 x 84.00 um) stand on each long side, so the core is
   two macros and their 2 um halos high: 2 x 84.00 + 2 x 2.0 + 0.27 = 172.27 um,
@@ -639,16 +641,17 @@ die and channels drawn 9.7 um wide. The channels are drawn 0.3 um under the
 specification's 10 um, because placing a partition on the track grid that it
 shares with the top moves it by up to 0.24 um.
 
-* Width: 5 + 105.894 + 9.7 + 105.894 + 5 = 231.488 um, which is 231.498 um on
-  the site grid.
+* Width: 5 + 105.786 + 9.7 + 105.786 + 5 = 231.272 um, which is 231.282 um on
+  the site grid (top-08; 231.498 um with bank-09's 105.894 um).
 * Strip: east of the front end and its 1 um halo the strip is
-  231.498 - 2 x 5 - 133.002 - 1.0 = 87.5 um wide. The top's own 1,466.0 um2 at 56% needs a
-  strip of only 29.9 um there, so the strip takes the front end's height,
-  96.66 um.
+  231.282 - 2 x 5 - 134.946 - 1.0 = 85.3 um wide. The top's own 1,465.5 um2 at
+  56% needs a strip of only 30.7 um there, so the strip takes the front end's
+  height, 96.66 um, which its floorplan holds at 350 rows.
 * Height: 5 + 174.690 + 9.7 + 96.66 + 9.7 + 174.690 + 5 = 475.44 um, which is
   475.470 um on the row grid.
 
-The die is 110,070 um2, 10% over the planned 216 x 462 um (99,792 um2). The
+The die is 109,968 um2 in top-08 (110,070 um2 in top-05 to top-07), 10% over
+the planned 216 x 462 um (99,792 um2). The
 larger front end sets the strip 24.7 um taller than planned and the wider banks
 add 15.5 um to the width, while the lower banks take back 10.6 um of height.
 The locked limits hold the die to at most 110,100 um2. In top-05 the channels
