@@ -26,3 +26,7 @@ front-09,hje_front,GDS; views; whole sign-off,48414,133.0 x 96.7,61.6,11.1,-40.3
 top-06,hje_top,GDS; sign-off without drc,12827,231.5 x 475.5,81.8,1.9,31.4,0.0,173.4,7.8,0,0,SIGNOFF FAIL: 8 slews up to 365 ps; test_mode to scan_out[132] in shift; IR VSS 2.43%; levels; LVS and LEF misses gone
 front-10,hje_front,GDS; views; whole sign-off,48560,133.0 x 96.7,61.7,10.1,-73.4,-549.1,107.1,5.9,0,0,SIGNOFF OPEN (25 checks passed); open: slack -73.4 ps and req_tag[14] -0.58 ps; rtl (listed)
 top-07b,hje_top,GDS; sign-off without drc,13069,231.5 x 475.5,81.8,2.0,36.6,0.0,173.3,5.9,0,0,SIGNOFF PARTIAL (26 passed); open: 1 slew 414 ps; levels (front end not signed off); IR 1.76%
+bank-11,hje_bank,clean rebuild of 9b6338b to GDS and views; whole sign-off and release bars,29915,105.8 x 174.7,60.2,1.2,12.2,0.0,99.5,6.0,0,0,SIGNOFF PASS (27 checks); with --release SIGNOFF PASS (28)
+front-11,hje_front,clean rebuild of 9b6338b; detailed route stopped after pass 16,44714,134.8 x 96.7,59.2,5.2,-120.3,-59288.1,58.1,19.8,0,236,route at 236 violations after pass 16 (12 min a pass); 186 OA33x2 in one 10 um square
+front-12,hje_front,GDS; views; whole sign-off,49740,134.9 x 96.7,61.6,15.0,-6.2,-6.2,109.3,1.0,0,0,SIGNOFF FAIL (25 passed; rtl passes); setup -6.2 ps; shift hold -8.5 ps at SS; IR 0.93%
+top-08,hje_top,GDS; whole sign-off,12976,231.3 x 475.5,82.0,1.2,21.7,0.0,178.7,9.8,0,89,SIGNOFF FAIL (26 passed); drc M7.W.2 89; one slew 342 ps and 120 scan outputs without port buffer; levels; flat timing -134.2 ps and -5.1 ps
