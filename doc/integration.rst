@@ -106,45 +106,49 @@ table. Sign-off bounds the skew at the port registers, the largest distance of
 one of them from the mean, at 5% of the period (50 ps for ``clk`` and 250 ps
 for ``reg_clk``, 500 ps in shift).
 
-**Clock figures, to be refreshed.** The values of this table are filled from
-``build/handoff/<level>/clocks.txt``, which the project's clock script writes
-in the release run from the final database and its extracted parasitics. That
-file gives, for each clock at SS and FF, the insertion delay to the
-flip-flops, the macros and the partition clock pins, and to the registers
-behind the input ports and ahead of the output ports, each as minimum, mean,
-maximum and spread. Until then the values are those of the runs named, from
-their sign-off clocks check and the flow's clock report
-(``reports/final_clock.rpt``, printed as the ``FLOW CLOCK`` lines).
+The values of this table come from ``build/handoff/<level>/clocks.txt``,
+which ``make handoff`` writes with the project's clock script
+(``flow/scripts/handoff_clocks.tcl``) from each level's final database and
+its extracted parasitics, for bank-11, front-12 and top-08. A clock pin's
+latency there is its rising arrival midway between the early and late
+paths; the offset is the largest distance of a port register from the mean
+over the flip-flops of its clock, which is the arrival that the port budgets
+count from. At the top, the partitions are measured at their clock pins, and
+their own insertion is inside their views.
 
-=============  ===========================================  ============  ============  ================================
+=============  ===========================================  ============  ============  ========
 Level          Figure                                       SS            FF            Run
-=============  ===========================================  ============  ============  ================================
-``hje_top``    ``clk`` insertion, mean at port registers    493.7 ps      307.3 ps      top-05, sign-off
-``hje_top``    ``clk`` skew at port registers               14.7 ps       9.3 ps        top-05, sign-off
-``hje_top``    ``reg_clk`` insertion, mean at port          200.9 ps      139.5 ps      top-05, sign-off
-               registers
-``hje_top``    ``reg_clk`` skew at port registers           2.5 ps        2.7 ps        top-05, sign-off
-``hje_top``    ``clk`` at own flip-flops, min to max        476.0 to      294.8 to      top-05, clock report
-                                                            510.2 ps      322.7 ps
-``hje_top``    ``reg_clk`` at its flip-flops, min to max    198.9 to      137.2 to      top-05, clock report
-                                                            203.4 ps      142.2 ps
-``hje_top``    ``clk`` at the five partition clock pins,    217.3 to      145.8 to      top-05, ``FLOW CLOCK`` (SS),
-               min to max                                   288.9 ps      220.5 ps      clock report (FF)
-``hje_bank``   ``clk`` at flip-flops below its pin, min     240.7 to      143.9 to      bank-09, ``FLOW CLOCK`` (SS),
-               to max                                       272.8 ps      162.4 ps      clock report (FF)
-``hje_bank``   ``clk`` skew at port registers               15.7 ps       8.2 ps        bank-09, sign-off
-``hje_front``  ``clk`` at flip-flops below its pin, min     314.3 to      177.0 to      front-07, ``FLOW CLOCK``
-               to max                                       377.0 ps      222.3 ps
-``hje_front``  ``clk`` at macro pins below its pin          374.6 to      216.6 to      front-07, ``FLOW CLOCK`` (SS),
-               (estimate)                                   378.7 ps      223.4 ps      clock report (FF)
-``hje_front``  ``clk`` skew at port registers               34.0 ps       24.8 ps       front-07, sign-off
-=============  ===========================================  ============  ============  ================================
+=============  ===========================================  ============  ============  ========
+``hje_top``    ``clk`` insertion at own flip-flops, min,    497.2, 510.6, 311.7, 320.5,  top-08
+               mean, max                                    536.8 ps      342.2 ps
+``hje_top``    ``clk`` at port registers, mean and offset   510.5 ps,     319.5 ps,     top-08
+                                                            10.2 ps       8.4 ps
+``hje_top``    ``reg_clk`` insertion, min, mean, max        213.7, 215.4, 144.3, 145.5,  top-08
+                                                            216.7 ps      147.0 ps
+``hje_top``    ``reg_clk`` at port registers, offset        1.7 ps        1.5 ps        top-08
+``hje_top``    ``clk`` at the five partition clock pins,    206.3 to      138.6 to      top-08
+               min to max                                   317.5 ps      246.0 ps
+``hje_bank``   ``clk`` at flip-flops below its pin, min,    251.5, 264.9, 147.3, 155.8,  bank-11
+               mean, max                                    282.3 ps      166.8 ps
+``hje_bank``   ``clk`` at port registers, offset            13.1 ps       8.4 ps        bank-11
+``hje_front``  ``clk`` at flip-flops below its pin, min,    286.2, 322.6, 163.0, 186.0,  front-12
+               mean, max                                    343.6 ps      202.4 ps
+``hje_front``  ``clk`` at macro pins below its pin          340.0 to      194.3 to      front-12
+               (estimate)                                   342.5 ps      196.3 ps
+``hje_front``  ``clk`` at port registers, offset            30.6 ps       21.3 ps       front-12
+=============  ===========================================  ============  ============  ========
+
+The front end's input registers spread furthest from its mean (30.6 ps at
+SS), against the 50 ps that sign-off allows. Flat timing of top-08 with
+front-12 and bank-11 reads hold 11 ps worse inside bank 0 than the bank
+alone (-5.1 ps at FF, on its request queue's shift paths), and setup
+-134.2 ps on the front end's response inputs from bank 2's response stage
+(section 5); both are open.
 
 The tuple inputs are captured inside the front end, whose registers are
-clocked later than the mean of the table. Flat timing of top-05 with extracted
-parasitics missed hold by 5.6 ps at FF on 14 endpoints there, the worst from
-``s_tuple_tvalid``, while the sign-off on the partition views passed with
-3.2 ps. This miss is open.
+clocked later than the mean of the table. Flat timing of top-05 missed hold
+by 5.6 ps at FF there; the front end's tuple inputs now keep 12 ps of hold
+budget, and flat timing of top-08 finds its hold misses only inside bank 0.
 
 4. Resets
 =========
@@ -209,13 +213,14 @@ Ports                                      Clock        Functional and BIST     
                                                         synchroniser
 =========================================  ===========  ======================  ========  ======================
 
-In top-05 the tuple, result and register ports met their budgets at every
-corner in the sign-off on the partition views (hold +3.2 ps at FF on
-``s_tuple_tvalid``, setup of the own logic +8.8 ps at SS). Eleven of the top's
-own scan outputs (``scan_out[121]`` to ``[131]``) miss their 500 ps budget in
-the functional and BIST modes by up to 813.6 ps. Their chains end far from the
-south edge. They meet the shift budget with 670 ps to spare, and their value
-outside shift does not matter, but the miss is open.
+In top-08 the tuple, result and register ports meet their budgets at every
+corner and mode in the sign-off on the partition views (setup +29.9 ps, hold
++9.8 ps over the whole top). The top's own scan outputs are held at 0 by
+``test_mode`` outside shift (since top-06), so their functional budget is
+met. Flat timing of top-08 reads -37.2 ps at SS from ``m_result_tready``
+into the result FIFO, which the top's own sign-off meets; that difference
+is open. How much of the partitions' port budgets the routed design uses is
+in "Rionegro-HJE Partition Port Budgets", section 6.
 
 6. Power
 ========
@@ -256,16 +261,19 @@ because the macro power rests on assumed figures and the typical-only Liberty.
 Level                        Power      Of which  IR drop VDD  IR drop VSS  Share of  Run
                                         macros                              3%
 ===========================  =========  ========  ===========  ===========  ========  ========
-``hje_bank``, each of four   48.49 mW   38.6 mW   0.61%        0.69%        0.75%     bank-09
-``hje_front``                42.20 mW   26.1 mW   0.47%        0.54%        0.75%     front-07
-``hje_top``, own logic       5.46 mW              3.66%        4.84%        2.25%     top-05
-Engine                       241.61 mW                                      3%        top-05
+``hje_bank``, each of four   48.42 mW   38.6 mW   0.61%        0.69%        0.75%     bank-11
+``hje_front``                41.56 mW   26.1 mW   0.93%        0.73%        0.75%     front-12
+``hje_top``, own logic       5.33 mW              1.92%        1.79%        2.25%     top-08
+Engine                       240.59 mW                                      3%        top-08
 ===========================  =========  ========  ===========  ===========  ========  ========
 
-The drops of the levels add. The top's worst drop lies over the middle of
-the front end (x = 71.5 um, y = 237.2 um), where VSS reaches 4.84% at the top
-alone, so the engine misses its 3% per rail and the top its 2.25% share. This
-miss is open. Sixteen engines draw about 3.9 W on this workload.
+The drops of the levels add. In top-08 the top's worst drop on VDD lies over
+the front end (x = 72.5 um, y = 237.2 um), 1.92% against its 2.25% share,
+and on VSS over bank 2 (1.79%); adding the front end's own worst 0.93% on VDD,
+which lies elsewhere in it, bounds the engine at 2.85% of its 3%. The front end's drop is over its 0.75% share at
+one clock buffer beside its stage macro (front-12; at most 0.40% elsewhere),
+which is open. The top's figure of the engine's power counts each partition
+by its view, so the partitions' own figures above are the measured ones.
 
 6.3 Macro power assumed
 -----------------------
@@ -309,10 +317,11 @@ Shift runs at 100 MHz on both clocks, with ``scan_en`` at 1 and ``test_mode``
 at 1. ``test_mode`` turns on the test enable of every clock gate and passes
 the partition chains to ``scan_out[119:0]``, which the top holds low
 otherwise. Chain 132 shifts on ``reg_clk``, so the tester pulses both clocks.
-One load takes 269 shift cycles, the longest chain. No chain holds a lockup
+One load takes 270 shift cycles, the longest chain (front-12). No chain holds a lockup
 latch. In the functional and BIST modes ``test_mode``, ``scan_en`` and
-``scan_in`` must be 0. The scan shift simulation of top-05 shifted patterns through all 133
-chains of its final netlists (1,499 shift cycles) and passed.
+``scan_in`` must be 0. The scan shift simulation of top-08 with front-12 and
+bank-11 shifted patterns through all 133 chains of their final netlists
+(1,503 shift cycles) and passed.
 
 8. BIST
 =======
@@ -333,7 +342,10 @@ follows ("Rionegro-HJE Interface", sections 4 and 6).
 
 One run took 5,210 ``clk`` cycles in the testbench, from the start write to
 the STATUS read that showed bit 2, against the specification's 40,000 (bench
-figure ``bist_cycles`` of bank-09, front-07 and top-05, all 32 macros good).
+figure ``bist_cycles``, all 32 macros good). On the final netlists of top-08,
+front-12 and bank-11 (``make bist-gate``, zero delay, 1.0 ns clock) the same
+pass took 5,198 cycles, all 32 macros good, and with macro 17 made faulty
+that macro alone read bad.
 March C- is 10 operations on each of 256 addresses for each of two
 backgrounds, 5,120 cycles, and the bus pipeline, the result drain and the
 table clear take the rest. The run ends with the join tables cleared as by a
