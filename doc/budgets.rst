@@ -169,13 +169,16 @@ split here. The table is generated (``doc/budget_use.rst``, by
 
 .. include:: budget_use.rst
 
-The table above comes from top-07b with the final netlists of front-10 and
-bank-09 (flow of commit 68cae7f). There, every group met its timing but the
-front end's responses (``u_front`` ``Responses``, -25.8 ps): the path from the
-top's response stage for bank 2 (``u_xbar/g_lane[2].u_rsp_stage``) to the
-front end's response register spent 382 ps inside the front end against its
-320 ps and 627 ps outside, of which 98 ps is the top's launch clock arriving
-after the front end's capture clock. The bank's outputs use up to 279 ps of
-their 250 ps inside (the status and BIST result registers sit far from their
-pins), and the resets use up to 563 ps of their 670 ps, each with its slack
-met. The figures of the release run replace these when it is recorded.
+The table above comes from top-08 with the final netlists of front-12 and
+bank-11 (``make budget-use`` of commit 33364a0 on those databases). Every
+group meets timing but two. The front end's responses miss by 134.2 ps: the
+path from the top's response stage for bank 2
+(``u_xbar/g_lane[2].u_rsp_stage``) uses 419 ps inside the front end against
+its 320 ps and 696 ps outside against 650 ps, because the top's 76 fF net to
+the front end's pin arrives with 1.32 ns of slew, which slows the front end's
+first cell too. The tuple input misses by 1.6 ps, with 729 ps outside
+against 500 ps; that figure also holds the capturing register's clock
+insertion (see above). Over their budgets with slack left are bank 2's
+request and response-ready inputs (339 and 355 ps of 320 inside) and the
+resets of banks 2 and 3 (334 and 359 ps of 300 outside). In top-07b with
+front-10 and bank-09 the responses had missed by 25.8 ps.
