@@ -101,6 +101,16 @@ endpoints under the hold margin at either corner get buffers, and cells on
 a path that still misses with all cells in SLVT go up one size on trial,
 both placed and routed on the ECO database and timed once more. Tried on a
 copy of this run's ECO database (cores 12 to 14): two hold buffers for
-``scan_in[7]``'s flop, and four cells sized up, which took setup from
--6.2 ps to -4.2 ps in the trial's own timing. The second pass has not been
-run through the final stage and sign-off.
+``scan_in[7]``'s flop, and four cells sized up (-6.2 to -4.2 ps in the
+trial's own timing before the route). After its route the flow's timing read
+setup -4.3 ps and hold +10.2 ps at SS and +7.7 ps at FF, and the threshold
+swaps that follow took setup to -3.3 ps:
+
+::
+
+   FLOW ECO 2 hold buffers and 4 resized cells placed and routed, 0 violations
+   FLOW TIMING retime5  slow  setup WS     -4.3 ps  TNS       -4.3 ps  hold WS    10.2 ps
+   FLOW TIMING retime5  fast  setup WS    109.4 ps  TNS        0.0 ps  hold WS     7.7 ps
+   FLOW TIMING retimed5 slow  setup WS     -3.3 ps  TNS       -3.3 ps  hold WS    10.2 ps
+
+The second pass has not been run through the final stage and sign-off.

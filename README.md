@@ -88,11 +88,14 @@ Open, each listed in `signoff/pending` with its figure:
   - IR 0.93% on VDD against 0.75%, at one macro clock buffer beside the
     stage macro `u_stage0` (elsewhere at most 0.40%).
 
-  The ECO's second pass (post-route hold buffers and upsizing) mended the
-  hold miss and took setup to -4.2 ps on a copy of this database; it has
-  not been run through sign-off.
-- Top (top-08, SIGNOFF FAIL, 26 checks passed, among them slack, IR, lvs, gatesim, crossings, rtl, mutants and the die-area goal): slack passes at every corner and mode on
-  the partitions' views. electrical fails on one slew of 342 ps
+  The ECO's second pass (post-route hold buffers and upsizing), tried on a
+  copy of this database, left hold at +10.2 ps at SS and +7.7 ps at FF and
+  setup at -4.3 ps after its route (-3.3 ps with the threshold swaps that
+  follow it), in the flow's own timing; it has not been run through the
+  final stage and sign-off.
+- Top (top-08, SIGNOFF FAIL, 26 checks passed, among them slack, IR, lvs,
+  gatesim, crossings, rtl, mutants and the die-area goal): slack passes at
+  every corner and mode on the partitions' views. electrical fails on one slew of 342 ps
   (`u_reg_port/wire1852/A`) and on 120 scan outputs that a gate drives
   without a port buffer; drc fails on 89 markers of the rule for the
   widest horizontal M7 (640 nm), which the top's 0.72 um M7 power straps
