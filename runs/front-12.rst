@@ -91,7 +91,7 @@ The misses, each traced:
 * IR 0.93% on VDD against 0.75%, at the clock buffer of the stage macro
   ``u_stage0`` (52.8, 32.7) um; front-10 read 0.54%. This run carries 15.0%
   SLVT cells (front-10: 10.1%). The drop map and the grid near that macro
-  were not read in this session.
+  were not read yet.
 
 4. Changes from this run
 ========================

@@ -114,13 +114,13 @@ On the final netlists and SPEF of top-08, front-12 and bank-11 (cores 10 to
   partition pins in the top's constraints, so that the top buffers such
   nets, is the next change.
 * Flat setup -37.2 ps from ``m_result_tready`` into the result FIFO, a path
-  of the top alone that its sign-off meets; not traced in this session.
+  of the top alone that its sign-off meets; not traced yet.
 * Flat hold -5.1 ps at FF on 84 endpoints inside ``u_bank0``, from the
   request registers to the request queue's scan inputs; the bank alone
   meets hold with +6.0 ps, and its ECO keeps 6 ps of margin, which is not
   enough for the 11 ps that the flat clock at bank 0's pin takes off.
 * Slew 342 ps at ``u_reg_port/wire1852/A``, a repeater on the register
-  port's wiring; not traced in this session.
+  port's wiring; not traced yet.
 * port_buffers: the 120 partition scan outputs leave the top through AND
   gates held by ``test_mode`` at their pins (commit of top-06), with no
   buffer between the gate and the port. This item of the electrical check
