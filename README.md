@@ -74,7 +74,7 @@ Closed:
   and its routing, which is clean after pass 7 once synthesis leaves out
   the six-input AND-OR cells (front-12; front-11 was at 236 violations
   after pass 16);
-- CI, which passes in under 12 minutes.
+- CI, which passes in under 13 minutes.
 
 Open, each listed in `signoff/pending` with its figure:
 
@@ -136,7 +136,9 @@ The test command, which CI runs through `.ci/run`, is:
 It runs `signoff run --only lock,design,bench,mutants` on every level, the
 bank's flow through global placement with the floorplan and scan check, and
 `signoff run --early` on the placed bank and on the synthesised front end and
-top, then the four-state reset simulation. @@CI@@
+top, then the four-state reset simulation. On a clean clone of commit
+c444be7 with an empty HOME it passed (exit 0) in 12 min 48 s; later commits
+change only the run records, documents, `signoff/pending` and this README.
 
 Other targets are given in the following table.
 
