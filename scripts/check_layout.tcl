@@ -1,6 +1,6 @@
 # ==============================================================================
 # check_layout.tcl
-# Threshold mix, utilisation, channels, pin sides and layers
+# Threshold mix, utilisation, channels, pin sides, layers and rail feed
 # ==============================================================================
 
 set failures 0
@@ -310,6 +310,29 @@ if {$level eq "hje_top"} {
     fail pin-side "[llength $misplaced] pins off their edge, first [lrange $misplaced 0 4]"
   } else {
     pass pin-side "partition and top pins on their edges"
+  }
+}
+
+# ==============================================================================
+# Rail feed
+# ==============================================================================
+# No point of a standard-cell rail may lie more than two of the top's 5.4 um
+# strap pitches from a via to the straps above it (top-13's unfed rail ran
+# 70.2 um to its nearest via and dropped 4.84% on VDD).
+set rail_limit 10.8
+source [file join [file dirname [info script]] .. flow scripts rail_feed.tcl]
+if {[catch {rail_feed $block $rail_limit} rails]} {
+  fail rail-feed $rails
+} else {
+  foreach rail $rails {
+    lassign $rail net worst y x0 x1 unfed
+    dict set figures rail_feed_$net [format "%.3f" $worst]
+    if {$unfed > 0} {
+      fail rail-feed [format "%d %s rails run over %.1f um from a strap via, worst %.3f um on the rail at y = %.3f um (x %.3f to %.3f)" \
+        $unfed $net $rail_limit $worst $y $x0 $x1]
+    } else {
+      pass rail-feed [format "%s rails within %.3f um of a strap via everywhere" $net $worst]
+    }
   }
 }
 

@@ -196,11 +196,32 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # A partition brings its grid up to its M6 pins, and the top only drops vias
 # onto them from its M7 straps.
-define_pdn_grid -name partitions -macro -cells {hje_bank hje_front} \
+# The core grid's straps stop at a partition's halo. Above the front end the
+# first row's VDD rail lies at y = 287.010 um, 38 nm clear of the 1 um halo,
+# and at that halo pdngen put no via stack on it: the M5 straps began at the
+# next VDD rail, and top-13 dropped 4.84% on VDD in that row, fed from its
+# ends over 134 um. The front end's grid is therefore drawn with a halo of
+# 0.5 um on its north side, which changes only the lower ends of those
+# VDD straps (286.987 in place of 287.527 um), 1.015 um from the front end.
+define_pdn_grid -name banks -macro -cells {hje_bank} \
   -voltage_domains CORE -halo [list $halo $halo $halo $halo]
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
+define_pdn_grid -name front -macro -cells {hje_front} \
+  -voltage_domains CORE -halo [list $halo $halo $halo 0.5]
+add_pdn_connect -grid front -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
+
+# Every rail must reach a strap via within two strap pitches.
+source $::env(FLOW_DIR)/scripts/rail_feed.tcl
+foreach rail [rail_feed [block] 10.8] {
+  lassign $rail net worst y x0 x1 unfed
+  puts [format "FLOW RAILS %s within %.3f um of a strap via, worst on the rail at y = %.3f um" $net $worst $y]
+  if {$unfed > 0} {
+    flow_error [format "%d %s rails run over 10.8 um from a strap via (x %.3f to %.3f at y = %.3f um)" \
+      $unfed $net $x0 $x1 $y]
+  }
+}
 
 # ============================================================================
 # Pins

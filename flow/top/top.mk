@@ -128,7 +128,8 @@ TOP_ENV       = NETLIST=$(CURDIR)/$(TOP_BUILD)/1_synth.v VIEW_DIR=$(CURDIR)/$(TO
 TOP_EARLY_ENV = NETLIST=$(CURDIR)/$(TOP_BUILD)/1_synth.v VIEW_DIR=$(CURDIR)/$(TOP_EARLY)
 
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(TOP_VIEWS)/hje_bank.lef $(TOP_VIEWS)/hje_front.lef \
-                              flow/top/floorplan.tcl flow/scripts/pdn.tcl $(FLOW_SCRIPTS)
+                              flow/top/floorplan.tcl flow/scripts/pdn.tcl flow/scripts/rail_feed.tcl \
+                              $(FLOW_SCRIPTS)
 	$(call top_openroad,hje_top,flow/top/floorplan.tcl,hje_top.floorplan,$(TOP_ENV))
 
 .PHONY: floorplan-top

@@ -10,7 +10,7 @@ proc open_block {file} {
 }
 
 # ==============================================================================
-# Partition: SLVT over the cap and a wire on M7
+# Partition: SLVT over the cap, a wire on M7 and a rail without vias
 # ==============================================================================
 lassign [open_block $::env(CASE_PARTITION)] db block
 
@@ -48,6 +48,31 @@ $encoder addPoint [$core xMin] [$core yMin]
 $encoder addPoint [$core xMin] [expr {[$core yMin] + 10000}]
 $encoder end
 puts "CASE added a signal wire on M7"
+# The vias that join one VDD rail near the middle of the core to its straps
+# are removed, so that the rail is fed from nowhere.
+set rail_y {}
+set rail_box {}
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach box [$swire getWires] {
+    if {![$box isVia] && [[$box getTechLayer] getName] eq "M2" && [$box getWireShapeType] eq "FOLLOWPIN"
+        && ($rail_box eq "" || abs([$box yMin] - ([$core yMin] + [$core yMax]) / 2) < abs([lindex $rail_box 0] - ([$core yMin] + [$core yMax]) / 2))} {
+      set rail_box [list [$box yMin] [$box yMax]]
+    }
+  }
+}
+set removed 0
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box isVia]} {
+      set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$centre >= [lindex $rail_box 0] && $centre <= [lindex $rail_box 1]} {
+        odb::dbSBox_destroy $box
+        incr removed
+      }
+    }
+  }
+}
+puts "CASE removed $removed vias from the VDD rail at y = [expr {[lindex $rail_box 0] / 1000.0}] um"
 odb::write_db $db $::env(CASE_PARTITION_OUTPUT)
 
 # ==============================================================================

@@ -136,7 +136,8 @@ layout-figures:
 	done; exit $$status
 
 # Copies of the bank's and the top's final databases, one with SLVT over the
-# cap and a wire on M7, the other with a bank moved and one turned.
+# cap, a wire on M7 and a rail without vias, the other with a bank moved and
+# one turned.
 LAYOUT_BAD     := $(TIMING_CASES)/layout
 LAYOUT_BAD_TOP ?= $(TIMING_ROOT)/hje_top/6_final.odb
 
@@ -150,7 +151,7 @@ layout-figures-bad:
 	! $(call layout_check,hje_bank,$(LAYOUT_BAD)/hje_bank.odb,$(LAYOUT_BAD)/hje_bank) > $(LAYOUT_BAD)/hje_bank.log 2>&1
 	! $(call layout_check,hje_top,$(LAYOUT_BAD)/hje_top.odb,$(LAYOUT_BAD)/hje_top) > $(LAYOUT_BAD)/hje_top.log 2>&1
 	@grep -h '^CHECK \(FAIL\|RESULT\)' $(LAYOUT_BAD)/hje_bank.log $(LAYOUT_BAD)/hje_top.log
-	@for rule in slvt routing-layers; do grep -q "^CHECK FAIL $$rule" $(LAYOUT_BAD)/hje_bank.log \
+	@for rule in slvt routing-layers rail-feed; do grep -q "^CHECK FAIL $$rule" $(LAYOUT_BAD)/hje_bank.log \
 	  || { echo "check missed the broken $$rule rule"; exit 1; }; done
 	@for rule in channel pin-side; do grep -q "^CHECK FAIL $$rule" $(LAYOUT_BAD)/hje_top.log \
 	  || { echo "check missed the broken $$rule rule"; exit 1; }; done
