@@ -355,3 +355,15 @@ the plan or in its first implementation. They are given in the following table.
        twice the width and spacing gained 10 ps and broke M5's rule for
        rectangles, and was dropped too.
      - top-12 (trials), sign-off electrical of top-13
+   * - I-15
+     - The top's power grid stopped its M5 straps at a partition's 1 um halo,
+       and above the front end pdngen put no via stack on the first row's VDD
+       rail at y = 287.010 um, 38 nm clear of the halo. That rail was fed only
+       from its ends, 70.2 um from the nearest via, and top-13 dropped 4.84% on
+       VDD (33.9 mV) at a repair buffer in that row, against the top's 2.25%.
+     - Moderate
+     - The front end's grid at the top is drawn with a 0.5 um halo on its
+       north side, which brings the straps' lower ends to 286.987 um. The top's
+       floorplan stops if any rail lies more than 10.8 um from a strap via, and
+       the layout-figures check measures the same at every level.
+     - Sign-off ir of top-14; layout-figures and its bad case
