@@ -13,15 +13,14 @@ scan unit, rows leave on the east edge towards a network stop across a
 channel, and the register port, clocks, resets and test pins are on the south
 edge. Its function at the ports is specified in "Rionegro-HJE Interface".
 
-Every figure below names the run it comes from. The current records are
-bank-11 (``hje_bank``), front-12 (``hje_front``) and top-08 (``hje_top``),
-with their run records in ``runs/``, the run table ``runs/runs.csv`` and the
-sign-off figures ``runs/signoff.csv``; where a figure still comes from an
-older run (bank-09, front-07, top-05), the table says so. The figures will be
-refreshed from the release run, which has not been made. The bank is signed
-off (bank-11). The front end (front-12) and the top (top-08) are not, and
-their misses stand in ``signoff/pending``. Those that concern integration
-are noted in the sections below.
+Every figure below names the run it comes from. The figures are those of the
+final databases of bank-13 (``hje_bank``), front-15 (``hje_front``) and
+top-14 (``hje_top``). Run records are kept in ``runs/``, with the run table
+``runs/runs.csv`` and the sign-off figures ``runs/signoff.csv``. Where a
+figure still comes from an older run, the text or table names that run. The
+bank (bank-13) and the front end (front-15) are signed off. Of the top's
+sign-off, only the static IR analysis has been run on top-14. The open items
+that concern integration are noted in the sections below.
 
 The kit's Liberty for the SRAM macros is typical only (218 ps read at every
 corner). Every figure that rests on it is an estimate: the timing of paths
@@ -34,7 +33,7 @@ therefore every power and IR-drop figure of this document.
 2.1 Outline
 -----------
 
-The engine is a rectangle of 231.282 x 475.470 um (109,968 um2, top-08), so
+The engine is a rectangle of 231.282 x 475.470 um (109,968 um2, top-14), so
 sixteen engines take 1.760 mm2. The derivation from the partition outlines is
 in "Rionegro-HJE Specification", section 10. The engine routes signals on M2
 to M7 and carries its supply mesh on M8 and M9, so it uses every routing layer
@@ -44,8 +43,9 @@ of the kit and the chip routes nothing over it.
 --------
 
 The signal pins of the engine, by edge and layer, are given in the following
-table. Positions are from the engine's lower-left corner in the final
-database of top-05. Every pin sits on the die edge.
+table. Positions are pin centres from the engine's lower-left corner in the
+final database of top-14, as its abstract from ``make handoff`` gives them.
+Every pin sits on the die edge.
 
 ==============  ==================================================  =====  =====  ==========================
 Edge            Ports                                               Pins   Layer  Position
@@ -57,12 +57,12 @@ West            the same ports                                      60     M4   
 East            ``m_result_tdata``, ``m_result_tvalid``,            133    M4     y = 231.4 to 244.0 um
                 ``m_result_tuser``, ``m_result_tlast``,
                 ``m_result_tready``
-South           ``clk``, ``reg_clk``, ``rst_n``, ``reg_rst_n``      4      M7     x = 109.8 to 115.9 um
-South           ``reg_req``, ``reg_write``, ``reg_addr``,           75     M7     x = 104.5 to 116.0 um
+South           ``clk``, ``reg_clk``, ``rst_n``, ``reg_rst_n``      4      M7     x = 109.7 to 115.7 um
+South           ``reg_req``, ``reg_write``, ``reg_addr``,           75     M7     x = 125.6 to 141.5 um
                 ``reg_wdata``, ``reg_ack``, ``reg_rdata``
-South           ``test_mode``, ``scan_en``                          2      M7     x = 79.3 and 86.3 um
-South           ``scan_in[132:0]``                                  133    M7     x = 2.7 to 152.2 um
-South           ``scan_out[132:0]``                                 133    M7     x = 98.5 to 129.9 um
+South           ``test_mode``, ``scan_en``                          2      M7     x = 87.8 and 88.0 um
+South           ``scan_in[132:0]``                                  133    M7     x = 79.1 to 156.3 um
+South           ``scan_out[132:0]``                                 133    M7     x = 101.6 to 139.8 um
 ==============  ==================================================  =====  =====  ==========================
 
 The tuple pins face the front end's own pins on the same layer and track, so
@@ -70,13 +70,13 @@ the scan unit's wires should arrive on M6 and M4 at those heights. The result
 pins stand two M4 tracks apart and take 12.7 um of the east edge. The south
 pins keep out of line with the engine's M7 supply straps.
 
-The supply pins are given in the following table (top-05).
+The supply pins are given in the following table (top-14).
 
 =====  =====  ======  ==========  ==================================  ===================
 Net    Layer  Straps  Width       x                                   y
 =====  =====  ======  ==========  ==================================  ===================
-VDD    M9     9       1.6 um      18.58 + 25k um, k = 0..8            1.07 to 474.40 um
-VSS    M9     9       1.6 um      6.08 + 25k um, k = 0..8             1.07 to 474.40 um
+VDD    M9     9       2.0 um      18.58 + 25k um, k = 0..8            1.07 to 474.40 um
+VSS    M9     9       2.0 um      6.08 + 25k um, k = 0..8             1.07 to 474.40 um
 =====  =====  ======  ==========  ==================================  ===================
 
 3. Clocks
@@ -95,7 +95,7 @@ Clock        Functional and BIST   Shift     Clocks
 Setup uncertainty is 30 ps and hold uncertainty 10 ps in every mode. The clock
 pins are driven, for timing, by ``BUFx4_ASAP7_75t_R``. Each clock is one tree
 from its south pin. ``clk`` reaches the five partition clock pins and the top's
-own 1,994 flip-flops, ``reg_clk`` the register port's 80 (top-05), and every
+own 1,994 flip-flops, ``reg_clk`` the register port's 80 (top-14), and every
 partition balances its own tree below its pin.
 
 The port budgets of section 5 count from the mean clock arrival at the
@@ -109,46 +109,52 @@ for ``reg_clk``, 500 ps in shift).
 The values of this table come from ``build/handoff/<level>/clocks.txt``,
 which ``make handoff`` writes with the project's clock script
 (``flow/scripts/handoff_clocks.tcl``) from each level's final database and
-its extracted parasitics, for bank-11, front-12 and top-08. A clock pin's
+its extracted parasitics, for bank-13, front-15 and top-14. A clock pin's
 latency there is its rising arrival midway between the early and late
-paths; the offset is the largest distance of a port register from the mean
+paths. The offset is the largest distance of a port register from the mean
 over the flip-flops of its clock, which is the arrival that the port budgets
 count from. At the top, the partitions are measured at their clock pins, and
 their own insertion is inside their views.
 
-=============  ===========================================  ============  ============  ========
-Level          Figure                                       SS            FF            Run
-=============  ===========================================  ============  ============  ========
-``hje_top``    ``clk`` insertion at own flip-flops, min,    497.2, 510.6, 311.7, 320.5,  top-08
-               mean, max                                    536.8 ps      342.2 ps
-``hje_top``    ``clk`` at port registers, mean and offset   510.5 ps,     319.5 ps,     top-08
-                                                            10.2 ps       8.4 ps
-``hje_top``    ``reg_clk`` insertion, min, mean, max        213.7, 215.4, 144.3, 145.5,  top-08
-                                                            216.7 ps      147.0 ps
-``hje_top``    ``reg_clk`` at port registers, offset        1.7 ps        1.5 ps        top-08
-``hje_top``    ``clk`` at the five partition clock pins,    206.3 to      138.6 to      top-08
-               min to max                                   317.5 ps      246.0 ps
-``hje_bank``   ``clk`` at flip-flops below its pin, min,    251.5, 264.9, 147.3, 155.8,  bank-11
-               mean, max                                    282.3 ps      166.8 ps
-``hje_bank``   ``clk`` at port registers, offset            13.1 ps       8.4 ps        bank-11
-``hje_front``  ``clk`` at flip-flops below its pin, min,    286.2, 322.6, 163.0, 186.0,  front-12
-               mean, max                                    343.6 ps      202.4 ps
-``hje_front``  ``clk`` at macro pins below its pin          340.0 to      194.3 to      front-12
-               (estimate)                                   342.5 ps      196.3 ps
-``hje_front``  ``clk`` at port registers, offset            30.6 ps       21.3 ps       front-12
-=============  ===========================================  ============  ============  ========
+=============  ===========================================  =============  =============  ========
+Level          Figure                                       SS             FF             Run
+=============  ===========================================  =============  =============  ========
+``hje_top``    ``clk`` insertion at own flip-flops, min,    443.1, 456.4,  275.2, 284.1,  top-14
+               mean, max                                    478.2 ps       302.8 ps
+``hje_top``    ``clk`` at port registers, mean at inputs    456.5 and      283.5 and      top-14
+               and at outputs, and offset                   456.1 ps,      283.6 ps,
+                                                            10.8 ps        8.9 ps
+``hje_top``    ``reg_clk`` insertion, min, mean, max        209.0, 210.6,  145.7, 146.9,  top-14
+                                                            212.0 ps       148.4 ps
+``hje_top``    ``reg_clk`` at port registers, offset        1.6 ps         1.5 ps         top-14
+``hje_top``    ``clk`` at the five partition clock pins,    188.5 to       126.0 to       top-14
+               min to max                                   218.5 ps       155.3 ps
+``hje_bank``   ``clk`` at flip-flops below its pin, min,    241.4, 254.4,  150.2, 158.4,  bank-13
+               mean, max                                    270.4 ps       167.8 ps
+``hje_bank``   ``clk`` at macro pins below its pin          246.3 to       152.5 to       bank-13
+               (estimate)                                   273.0 ps       169.1 ps
+``hje_bank``   ``clk`` at port registers, offset            12.5 ps        7.6 ps         bank-13
+``hje_front``  ``clk`` at flip-flops below its pin, min,    270.8, 300.9,  161.6, 183.5,  front-15
+               mean, max                                    322.7 ps       202.2 ps
+``hje_front``  ``clk`` at macro pins below its pin          314.9 to       189.9 to       front-15
+               (estimate)                                   321.6 ps       195.1 ps
+``hje_front``  ``clk`` at port registers, offset            29.5 ps        21.8 ps        front-15
+=============  ===========================================  =============  =============  ========
 
-The front end's input registers spread furthest from its mean (30.6 ps at
-SS), against the 50 ps that sign-off allows. Flat timing of top-08 with
-front-12 and bank-11 reads hold 11 ps worse inside bank 0 than the bank
-alone (-5.1 ps at FF, on its request queue's shift paths), and setup
--134.2 ps on the front end's response inputs from bank 2's response stage
-(section 5); both are open.
+The front end's input registers spread furthest from its mean (29.5 ps at
+SS, front-15), against the 50 ps that sign-off allows. The top's port
+registers lie within 10.8 ps of the top's mean (top-14).
+
+Flat timing of the engine, with the partitions' netlists and parasitics in
+place of their views, was last run on top-13 with the same bank-13 and
+front-15. It passed in the func, bist and shift modes at SS and FF, with
+setup +0.7 ps inside the front end and hold +6.1 ps (top-13). It has not
+been run on top-14.
 
 The tuple inputs are captured inside the front end, whose registers are
-clocked later than the mean of the table. Flat timing of top-05 missed hold
-by 5.6 ps at FF there; the front end's tuple inputs now keep 12 ps of hold
-budget, and flat timing of top-08 finds its hold misses only inside bank 0.
+clocked later than the mean of the table. The top's flow keeps 20 ps of hold
+margin at a partition input pin, and in top-14 its ECO placed hold buffers
+ahead of 206 of the front end's tuple input pins.
 
 4. Resets
 =========
@@ -191,36 +197,35 @@ the following table. They are those of "Rionegro-HJE Specification", section
 counts from the mean clock arrival at the port registers (section 3), and
 every minimum delay is 0. The shift mode gives every port 4.0 ns at 100 MHz.
 
-=========================================  ===========  ======================  ========  ======================
-Ports                                      Clock        Functional and BIST     Shift     Load or driver
-=========================================  ===========  ======================  ========  ======================
-``s_tuple_tvalid``, ``s_tuple_tdata``,     ``clk``      400 ps input            4.0 ns    ``BUFx2_ASAP7_75t_R``
-``s_tuple_tuser``, ``s_tuple_tlast``
-``s_tuple_tready``                         ``clk``      400 ps output           4.0 ns    4 fF
-``m_result_tvalid``, ``m_result_tdata``,   ``clk``      500 ps output           4.0 ns    10 fF
-``m_result_tuser``, ``m_result_tlast``
-``m_result_tready``                        ``clk``      500 ps input            4.0 ns    ``BUFx2_ASAP7_75t_R``
-``reg_req``, ``reg_write``, ``reg_addr``,  ``reg_clk``  2.0 ns input            4.0 ns    ``BUFx2_ASAP7_75t_R``
-``reg_wdata``
-``reg_ack``, ``reg_rdata``                 ``reg_clk``  2.0 ns output           4.0 ns    4 fF
-``test_mode``, ``scan_en``,                ``clk``      500 ps input, held      4.0 ns    ``BUFx2_ASAP7_75t_R``
-``scan_in[131:0]``                                      at 0
-``scan_out[131:0]``                        ``clk``      500 ps output           4.0 ns    4 fF
-``scan_in[132]``                           ``reg_clk``  500 ps input, held      4.0 ns    ``BUFx2_ASAP7_75t_R``
+===========  =========================================  ======================  ========  ======================
+Clock        Ports                                      Functional and BIST     Shift     Load or driver
+===========  =========================================  ======================  ========  ======================
+``clk``      ``s_tuple_tvalid``, ``s_tuple_tdata``,     400 ps input            4.0 ns    ``BUFx2_ASAP7_75t_R``
+             ``s_tuple_tuser``, ``s_tuple_tlast``
+``clk``      ``s_tuple_tready``                         400 ps output           4.0 ns    4 fF
+``clk``      ``m_result_tvalid``, ``m_result_tdata``,   500 ps output           4.0 ns    10 fF
+             ``m_result_tuser``, ``m_result_tlast``
+``clk``      ``m_result_tready``                        500 ps input            4.0 ns    ``BUFx2_ASAP7_75t_R``
+``reg_clk``  ``reg_req``, ``reg_write``, ``reg_addr``,  2.0 ns input            4.0 ns    ``BUFx2_ASAP7_75t_R``
+             ``reg_wdata``
+``reg_clk``  ``reg_ack``, ``reg_rdata``                 2.0 ns output           4.0 ns    4 fF
+``clk``      ``test_mode``, ``scan_en``,                500 ps input, held      4.0 ns    ``BUFx2_ASAP7_75t_R``
+             ``scan_in[131:0]``                         at 0
+``clk``      ``scan_out[131:0]``                        500 ps output           4.0 ns    4 fF
+``reg_clk``  ``scan_in[132]``                           500 ps input, held      4.0 ns    ``BUFx2_ASAP7_75t_R``
                                                         at 0
-``scan_out[132]``                          ``reg_clk``  500 ps output           4.0 ns    4 fF
-``rst_n``, ``reg_rst_n``                   none         1.0 ns to the           1.0 ns    ``BUFx2_ASAP7_75t_R``
+``reg_clk``  ``scan_out[132]``                          500 ps output           4.0 ns    4 fF
+none         ``rst_n``, ``reg_rst_n``                   1.0 ns to the           1.0 ns    ``BUFx2_ASAP7_75t_R``
                                                         synchroniser
-=========================================  ===========  ======================  ========  ======================
+===========  =========================================  ======================  ========  ======================
 
-In top-08 the tuple, result and register ports meet their budgets at every
-corner and mode in the sign-off on the partition views (setup +29.9 ps, hold
-+9.8 ps over the whole top). The top's own scan outputs are held at 0 by
-``test_mode`` outside shift (since top-06), so their functional budget is
-met. Flat timing of top-08 reads -37.2 ps at SS from ``m_result_tready``
-into the result FIFO, which the top's own sign-off meets; that difference
-is open. How much of the partitions' port budgets the routed design uses is
-in "Rionegro-HJE Partition Port Budgets", section 6.
+The timing sign-off of top-14 on the partition views has not been run. The
+flow's final timing of top-14 in the functional mode reads setup +25.9 ps at
+SS and hold +10.2 ps at FF over the whole top, the tuple, result and register
+ports included. The top's own scan outputs are held at 0 by ``test_mode``
+outside shift (since top-06), so their functional budget is met. Flat timing
+is given in section 3. How much of the partitions' port budgets the routed
+design uses is in "Rionegro-HJE Partition Port Budgets", section 6.
 
 6. Power
 ========
@@ -232,19 +237,20 @@ The engine has one supply domain, VDD and VSS, on the M9 straps of section
 2.2. Its static IR analysis feeds the top's mesh at the bump sites of the die's
 grid over the block, as given in the following table
 (``signoff/hje_top.toml``). Each site is a 16 um pad, modelled as five points
-3.2 um apart along the M9 strap under it. The chip's bump map must put a bump
-of the rail on every listed site, or the IR analysis must be repeated.
+3.2 um apart along the M9 strap under it, which gives the 225 VDD and 180 VSS
+points of the analysis of top-14. The chip's bump map must put a bump of the
+rail on every listed site, or the IR analysis must be repeated.
 
 =====  ================================  ================================  =====
 Rail   x                                 y                                 Sites
 =====  ================================  ================================  =====
 VDD    18.58 + 50i um, i = 0..4          25 + 50j um, j = 0..8             45
-VSS    31.08 + 50i um, i = 0..3          50 + 50j um, j = 0..7             32
+VSS    31.08 + 50i um, i = 0..3          50 + 50j um, j = 0..8             36
 =====  ================================  ================================  =====
 
 Inside the engine, the top's M7 straps drop vias onto the partitions' M6
 supply pins, and each partition's own analysis feeds it over those pins (32
-shapes a rail in the bank, 18 in the front end).
+shapes a rail in bank-13, 18 in front-15).
 
 6.2 Power and IR drop
 ---------------------
@@ -257,23 +263,27 @@ from a simulation without cell delays, so glitch power is not counted. The IR
 drop is a share of the 0.70 V typical supply. All figures are estimates,
 because the macro power rests on assumed figures and the typical-only Liberty.
 
-===========================  =========  ========  ===========  ===========  ========  ========
+===========================  =========  ========  ===========  ===========  ========  ==============
 Level                        Power      Of which  IR drop VDD  IR drop VSS  Share of  Run
                                         macros                              3%
-===========================  =========  ========  ===========  ===========  ========  ========
-``hje_bank``, each of four   48.42 mW   38.6 mW   0.61%        0.69%        0.75%     bank-11
-``hje_front``                41.56 mW   26.1 mW   0.93%        0.73%        0.75%     front-12
-``hje_top``, own logic       5.33 mW              1.92%        1.79%        2.25%     top-08
+===========================  =========  ========  ===========  ===========  ========  ==============
+``hje_bank``, each of four   48.43 mW   38.6 mW   0.61%        0.69%        0.75%     bank-13
+``hje_front``                41.25 mW   26.2 mW   0.52%        0.74%        0.75%     front-15
+``hje_top``, own logic       5.33 mW              1.95%        1.82%        2.25%     power top-08,
+                                                                                      IR top-14
 Engine                       240.59 mW                                      3%        top-08
-===========================  =========  ========  ===========  ===========  ========  ========
+===========================  =========  ========  ===========  ===========  ========  ==============
 
-The drops of the levels add. In top-08 the top's worst drop on VDD lies over
-the front end (x = 72.5 um, y = 237.2 um), 1.92% against its 2.25% share,
-and on VSS over bank 2 (1.79%); adding the front end's own worst 0.93% on VDD,
-which lies elsewhere in it, bounds the engine at 2.85% of its 3%. The front end's drop is over its 0.75% share at
-one clock buffer beside its stage macro (front-12; at most 0.40% elsewhere),
-which is open. The top's figure of the engine's power counts each partition
-by its view, so the partitions' own figures above are the measured ones.
+The drops of the levels add. In top-14 the top's worst drop on VDD lies over
+the front end (x = 72.5 um, y = 237.2 um), 1.95% against its 2.25% share,
+and on VSS over bank 2 (1.82%). Adding the worst drop of either partition on
+the same rail, 0.61% on VDD (bank-13) and 0.74% on VSS (front-15), bounds the
+engine at 2.56% on each rail, within its 3%. The front end's worst drop lies
+at the clock buffer of its ``u_match1`` macro, 0.01% inside its share
+(front-15). The top's figure of the engine's power counts each partition by
+its view, so the partitions' own figures above are the measured ones. The
+power of top-14 has not been analysed, so the top's power figures are those
+of top-08.
 
 6.3 Macro power assumed
 -----------------------
@@ -297,31 +307,33 @@ Total                                 58.0 mW
 
 The engine has 133 scan chains, each inside one partition or the top and
 inside one clock domain, with at most 300 flip-flops. They are assigned to the
-scan pins as the following table shows (top-05, with the partitions of
-bank-09 and front-07). The chains of the final netlists, flop by flop, and
-which of them invert, are in "Rionegro-HJE Scan Chain Map".
+scan pins as the following table shows. The partition chains are those that
+the scan check traced in the final netlists of bank-13 and front-15, and the
+top's are those that the flow of top-14 stitched. The chains of the final
+netlists, flop by flop, and which of them invert, are in "Rionegro-HJE Scan
+Chain Map".
 
-=======  ======  ===========  ===========  =====  =============
-Bits     Chains  Owner        Clock        Flops  Flops a chain
-=======  ======  ===========  ===========  =====  =============
-23:0     24      ``u_front``  ``clk``      6448   261 to 269
-47:24    24      ``u_bank0``  ``clk``      5338   209 to 223
-71:48    24      ``u_bank1``  ``clk``      5338   209 to 223
-95:72    24      ``u_bank2``  ``clk``      5338   209 to 223
-119:96   24      ``u_bank3``  ``clk``      5338   209 to 223
-131:120  12      top          ``clk``      1994   157 to 167
-132      1       top          ``reg_clk``  80     80
-=======  ======  ===========  ===========  =====  =============
+=======  ======  ===========  ===========  =====  =============  ========
+Bits     Chains  Owner        Clock        Flops  Flops a chain  Run
+=======  ======  ===========  ===========  =====  =============  ========
+23:0     24      ``u_front``  ``clk``      6448   255 to 270     front-15
+47:24    24      ``u_bank0``  ``clk``      5338   209 to 223     bank-13
+71:48    24      ``u_bank1``  ``clk``      5338   209 to 223     bank-13
+95:72    24      ``u_bank2``  ``clk``      5338   209 to 223     bank-13
+119:96   24      ``u_bank3``  ``clk``      5338   209 to 223     bank-13
+131:120  12      top          ``clk``      1994   at most 167    top-14
+132      1       top          ``reg_clk``  80     80             top-14
+=======  ======  ===========  ===========  =====  =============  ========
 
 Shift runs at 100 MHz on both clocks, with ``scan_en`` at 1 and ``test_mode``
 at 1. ``test_mode`` turns on the test enable of every clock gate and passes
 the partition chains to ``scan_out[119:0]``, which the top holds low
 otherwise. Chain 132 shifts on ``reg_clk``, so the tester pulses both clocks.
-One load takes 270 shift cycles, the longest chain (front-12). No chain holds a lockup
-latch. In the functional and BIST modes ``test_mode``, ``scan_en`` and
-``scan_in`` must be 0. The scan shift simulation of top-08 with front-12 and
-bank-11 shifted patterns through all 133 chains of their final netlists
-(1,503 shift cycles) and passed.
+One load takes 270 shift cycles, the longest chain (front-15). No chain holds
+a lockup latch. In the functional and BIST modes ``test_mode``, ``scan_en``
+and ``scan_in`` must be 0. The scan shift simulation of top-13 with front-15
+and bank-13 shifted patterns through all 133 chains of their final netlists
+(1,503 shift cycles) and passed. It has not been run on top-14.
 
 8. BIST
 =======
@@ -342,10 +354,10 @@ follows ("Rionegro-HJE Interface", sections 4 and 6).
 
 One run took 5,210 ``clk`` cycles in the testbench, from the start write to
 the STATUS read that showed bit 2, against the specification's 40,000 (bench
-figure ``bist_cycles``, all 32 macros good). On the final netlists of top-08,
-front-12 and bank-11 (``make bist-gate``, zero delay, 1.0 ns clock) the same
+figure ``bist_cycles``, all 32 macros good). On the final netlists of top-13,
+front-15 and bank-13 (``make bist-gate``, zero delay, 1.0 ns clock) the same
 pass took 5,198 cycles, all 32 macros good, and with macro 17 made faulty
-that macro alone read bad.
+that macro alone read bad. The gate-level run has not been made on top-14.
 March C- is 10 operations on each of 256 addresses for each of two
 backgrounds, 5,120 cycles, and the bus pipeline, the result drain and the
 table clear take the rest. The run ends with the join tables cleared as by a

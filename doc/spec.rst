@@ -39,26 +39,26 @@ Level          Instances                   Cells   Contents
 
 Cell counts are estimates, and the unique logic totals about 52,000 cells.
 
-The cell counts of the first synthesis, and of the synthesis after the changes
-they called for, are given in the following table (ORFS synthesis at the slow
-corner, macros excluded, before scan and placement buffers).
+The cell counts of the first synthesis and of the current one are given in
+the following table (ORFS synthesis at the slow corner, macros excluded,
+before scan and placement buffers). Section 10.1 gives the final counts.
 
-=============  ========  ======================  =====================================
-Level          Plan      First synthesis         Current
-=============  ========  ======================  =====================================
-``hje_bank``   21,000    25,913 (32 contexts)    24,325 (16 contexts)
-``hje_front``  19,000    53,843                  34,212 (reorder by compare)
-``hje_top``    12,000    10,063                  10,063
-=============  ========  ======================  =====================================
+=============  ========  ======================  ====================================
+Level          Plan      First synthesis         Current (bank-13, front-15, top-14)
+=============  ========  ======================  ====================================
+``hje_bank``   21,000    25,913 (32 contexts)    22,618 (16 contexts)
+``hje_front``  19,000    53,843                  43,326 (reorder by compare)
+``hje_top``    12,000    10,063                  10,196
+=============  ========  ======================  ====================================
 
 The bank at 32 walker contexts was 4,900 cells over its plan, and 16 contexts
 came nearest 21,000, so ``WALKERS`` is 16. The bank then has the same
 throughput, latency and walk step in the testbench, because a bank sees one
 probe in eight tuples and a walk takes about ten cycles. The front end's
 reorder unit is larger than planned because it tracks 128 sequence numbers
-against 128 buffer entries, and its planned size is corrected here to about
-34,000 cells. The placed engine therefore holds about 145,000 cells rather
-than 115,000.
+against 128 buffer entries, and its planned size is corrected in section 10.1
+to about 39,000 cells without buffers and ties. The routed engine holds
+181,019 cells rather than the 115,000 planned (section 10.1).
 Everything seen at the ports and registers,
 including the row formats, is specified in "Rionegro-HJE Interface".
 
@@ -533,45 +533,52 @@ ANDs with ``test_mode``, so functional timing never sees a chain output.
 -------------
 
 The plan estimated the cells of each level before any RTL existed, and its
-outlines followed from an average cell area of 0.16 um2. The cell counts
-measured in the latest run of each level are given in the following table. Synthesised cells are those of the ORFS netlist without macros, as the
-sign-off size check counts them, once in all and once without buffers and tie
-cells. Final cells are those of the routed database without fillers and taps
-(``FLOW FINAL``). The figures are also in ``runs/runs.csv`` and
-``runs/signoff.csv``.
+outlines followed from an average cell area of 0.16 um2. The cell counts of
+the final databases are given in the following table. Synthesised cells are
+those of the ORFS netlist without macros, as the sign-off size check counts
+them, once in all and once without buffers (``BUF*``) and tie cells
+(``TIEHI``, ``TIELO``). The top's own cells exclude its five partitions.
+Final cells are those of the routed database without fillers and taps
+(``FLOW FINAL``). The runs front-15 and top-14 were placed on the syntheses
+of front-14 and top-11, so their synthesised cells are those of these
+netlists. Sign-off keeps the synthesised counts in ``runs/signoff.csv``, and
+``runs/runs.csv`` holds the final cells of bank-13 and front-15.
 
 =====================  ========  ===========  ==============  ========  ========
 Level                  Plan      Synthesised  Without         Final     Run
                                               buffers, ties
 =====================  ========  ===========  ==============  ========  ========
-``hje_bank``           21,000    22,705       19,605          30,220    bank-09
-``hje_front``          19,000    42,040       37,529          50,742    front-07
-``hje_top`` own        12,000    10,196       9,372           13,639    top-05
-Engine, four banks     115,000   143,056      125,321         185,261
+``hje_bank``           21,000    22,618       19,532          29,898    bank-13
+``hje_front``          19,000    43,326       38,993          47,110    front-15
+``hje_top`` own        12,000    10,196       9,372           14,317    top-14
+Engine, four banks     115,000   143,994      126,493         181,019
 =====================  ========  ===========  ==============  ========  ========
 
 The bank first synthesised to 25,913 cells with 32 walker contexts
 (bank-01). ``WALKERS`` was then set to 16, the lowest legal value and the one
-nearest 21,000 cells. The bank now synthesises to 22,705 cells, 19,605
-without buffers and ties, within 8% of its plan either way, so its planned
-size stands. The throughput, latency and walk
-step are unchanged at 16 contexts (section 5.3). The final bank holds 7,500
-cells more than its netlist, of which about 5,800 are hold buffers, most of
-them on scan shift paths between neighbouring flip-flops (bank-07).
+nearest 21,000 cells. At 16 contexts the bank synthesises to 22,618 cells, and
+to 19,532 without buffers and ties (bank-13). That is within 8% of its plan
+either way, so the planned size of 21,000 cells stands for the bank at
+``WALKERS`` = 16. The throughput, latency and walk step are unchanged at 16
+contexts (section 5.3). The final bank holds 7,280 cells more than its
+netlist. Of these, 5,539 are hold buffers, and about 3,900 of them drive
+scan inputs on shift paths (bank-13).
 
 The front end is twice its plan, and its planned size is corrected here to
-about 38,000 cells. The reorder unit alone synthesises to 25,204 cells in
-front-07, more than the whole planned front end. It keeps state for 128
+about 39,000 cells. The reorder unit alone synthesises to 26,339 cells
+(front-15), more than the whole planned front end. It keeps state for 128
 sequence numbers, and each of its 128 match-buffer entries carries its
 sequence number and link, so that the rows of a probe are found by compare
 rather than through list heads read by four 128-way ports. That first form
 synthesised to 53,775 cells, with a retirement loop about 1.6 ns deep
 ("Rionegro-HJE Design Review", finding I-1). The retirement logic is also
-pipelined so that the issue decision reads only registers (front-03). Clock tree, hold and setup repair add a further 7,230
-cells between placement and the final database (43,512 to 50,742, front-07).
+pipelined so that the issue decision reads only registers (front-03).
+In front-15 placement removes 4,295 of the 4,326 synthesis buffers and keeps
+the 31 that drive a port. Clock tree, hold and setup repair then add 4,884
+cells between placement and the final database (42,226 to 47,110).
 
 The top's own logic is under its plan. The engine therefore holds about
-125,000 logic cells and 185,000 final cells, against 115,000 planned, and its
+126,000 logic cells and 181,000 final cells, against 115,000 planned, and its
 outlines below are derived from the measured cell area, not from the plan.
 
 Each partition outline is computed by its floorplan script from the cell area
@@ -585,45 +592,40 @@ given in the following table, with the cell area from the flow's
 =============  ============  ==========  ===============  =================  ========
 Block          Cell area     Macro area  Planned outline  Measured outline   Run
 =============  ============  ==========  ===============  =================  ========
-``hje_bank``   3,483.8 um2   6,524.4     about 98 x 180   105.786 x 174.690  bank-11
-``hje_front``  5,994.9 um2   1,030.0     about 100 x 72   134.946 x 96.660   front-12
-``hje_top``    1,465.5 own   partitions  about 216 x 462  231.282 x 475.470  top-08
+``hje_bank``   3,483.8 um2   6,524.4     about 98 x 180   105.786 x 174.690  bank-13
+``hje_front``  5,994.9 um2   1,030.0     about 100 x 72   134.946 x 96.660   front-15
+``hje_top``    1,465.5 own   partitions  about 216 x 462  231.282 x 475.470  top-14
 =============  ============  ==========  ===============  =================  ========
 
-The bank's floorplan line was the same in bank-07 and bank-09 (3,495.7 um2,
-105.894 um wide); the RTL of commit f7e08f9, whose changes touch only
-assertion logic, synthesises to 3,483.8 um2 (bank-11). The bank outline
-follows from its macros and its cell area; the figures below are bank-09's.
+The bank outline follows from its macros and its cell area (bank-13).
 
 * Two node macros (16.72 x 84.00 um) stand on each long side, so the core is
   two macros and their 2 um halos high: 2 x 84.00 + 2 x 2.0 + 0.27 = 172.27 um,
   which rounds up to 639 rows, 172.53 um.
-* At 56% the core is (3,495.7 + 6,524.4) / (0.56 x 172.53) = 103.71 um wide,
-  103.734 um on the site grid.
-* With the margin the bank is 105.894 x 174.690 um. The logic column between
-  the node macros and their halos is 105.894 - 2 x 1.08 - 2 x 16.72 - 2 x 2.0
-  = 66.3 um wide.
+* At 56% the core is (3,483.8 + 6,524.4) / (0.56 x 172.53) = 103.59 um wide,
+  103.626 um on the site grid.
+* With the margin the bank is 105.786 x 174.690 um. The logic column between
+  the node macros and their halos is 105.786 - 2 x 1.08 - 2 x 16.72 - 2 x 2.0
+  = 66.2 um wide.
 
 The front end fills the west end of the middle strip, and its height is the
 strip's, so it sets the die's height. Its core is held at 350 rows, 94.50 um,
-the height that the planned proportion of 100 to 72 gave at front-07's cell
-area, and its width follows from 56% utilisation.
+and its width follows from 56% utilisation (front-15).
 
-* At front-07's cell area the core is (5,893.6 + 1,030.0) / 0.56 = 12,364 um2.
-  The square root of 12,364 x 72 / 100 is 94.35 um, which rounds up to the
-  350 rows. The width is 12,364 / 94.50 = 130.83 um, 130.842 um on the site
-  grid, and with the margin the front end is 133.002 x 96.660 um.
-* Synthesis of later RTL gave other cell areas (6,011.9 um2 from commit
-  f9088c1, for a die of 134.136 x 97.470 um in the proportion). A height that
-  followed the proportion would have moved the die's height by 0.8 um, and
-  its area past the goal of 110,100 um2, so the height is held and only the
-  width moves (135.270 x 96.660 um at 6,011.9 um2).
+* The core is (5,994.9 + 1,030.0) / 0.56 = 12,544 um2. The width is
+  12,544 / 94.50 = 132.75 um, 132.786 um on the site grid, and with the
+  margin the front end is 134.946 x 96.660 um.
+* The planned proportion of 100 to 72 would give a core height of the square
+  root of 12,544 x 72 / 100, which is 95.04 um or 352 rows. With 0.5 um2 more
+  cell area it would give 353 rows, and the die would be 0.81 um taller and
+  110,155 um2, past the goal of 110,100 um2. The height is therefore held, and
+  only the width moves with the cell area.
 
 The measured cell area of the front end is nearly twice the planned 3,040 um2,
-so its outline is 33 um wider and 25 um taller than planned. The bank's cell
+so its outline is 35 um wider and 25 um taller than planned. The bank's cell
 area is 4% over its plan, and its height is set by the node macros, so it is
-8 um wider and 5 um lower. After routing the bank stands at 60.3% utilisation
-and the front end at 63.3% (bank-09, front-07).
+8 um wider and 5 um lower. After routing the bank stands at 60.2% utilisation
+and the front end at 61.4% (bank-13, front-15).
 
 Inside a bank, two node macros stand on each long side with their pins facing
 the logic column. The head table stands at the south end of the column and the
@@ -639,10 +641,11 @@ controller, the register port and the result stage sit east of the front end.
 The die size follows from the outlines with a 5 um edge on every side of the
 die and channels drawn 9.7 um wide. The channels are drawn 0.3 um under the
 specification's 10 um, because placing a partition on the track grid that it
-shares with the top moves it by up to 0.24 um.
+shares with the top moves it by up to 0.24 um. The sizes below are those of
+top-14.
 
 * Width: 5 + 105.786 + 9.7 + 105.786 + 5 = 231.272 um, which is 231.282 um on
-  the site grid (top-08; 231.498 um with bank-09's 105.894 um).
+  the site grid.
 * Strip: east of the front end and its 1 um halo the strip is
   231.282 - 2 x 5 - 134.946 - 1.0 = 85.3 um wide. The top's own 1,465.5 um2 at
   56% needs a strip of only 30.7 um there, so the strip takes the front end's
@@ -650,20 +653,36 @@ shares with the top moves it by up to 0.24 um.
 * Height: 5 + 174.690 + 9.7 + 96.66 + 9.7 + 174.690 + 5 = 475.44 um, which is
   475.470 um on the row grid.
 
-The die is 109,968 um2 in top-08 (110,070 um2 in top-05 to top-07), 10% over
-the planned 216 x 462 um (99,792 um2). The
-larger front end sets the strip 24.7 um taller than planned and the wider banks
-add 15.5 um to the width, while the lower banks take back 10.6 um of height.
-The locked limits hold the die to at most 110,100 um2. In top-05 the channels
-measure 9.630 to 9.708 um (``FLOW CHANNELS widest 9.708 um`` and the layout
-figures), and the partitions keep 4.99 to 5.10 um to the die's edges.
+The die is 109,968 um2 in top-14, 10% over the planned 216 x 462 um
+(99,792 um2). The larger front end sets the strip 24.7 um taller than planned
+and the wider banks add 15.6 um to the width, while the lower banks take back
+10.6 um of height and the narrower channels 0.3 um of width and 0.6 um of
+height. The locked limits hold the die to at most 110,100 um2.
 
-The front end now reaches 22.2 um east of the die's centre line (x = 115.75
-um), so the four banks are no longer at the same distance from the crossbar.
-The pins of the west banks lie at x = 58.0 to 83.7 um, over and under the
-front end, and those of the east banks at x = 147.8 to 173.5 um. In top-05 the
-crossbar's cells spread from x = 62 to 168 um through the channels above and
-below the front end, and timing inside the top closed at every corner.
+The partitions are placed as given in the following table (top-14).
+
+===========  ===========  ================  ================
+Instance     Orientation  Lower left, um    Upper right, um
+===========  ===========  ================  ================
+``u_bank0``  R0           4.992, 295.680    110.778, 470.370
+``u_bank1``  MY           120.414, 295.680  226.200, 470.370
+``u_front``  R0           4.992, 189.312    139.938, 285.972
+``u_bank2``  MX           4.992, 4.992      110.778, 179.682
+``u_bank3``  R180         120.414, 4.992    226.200, 179.682
+===========  ===========  ================  ================
+
+The channels therefore measure 9.630 um below the front end, 9.636 um between
+the banks and 9.708 um above the front end (``FLOW CHANNELS widest 9.708
+um``). The partitions keep 4.992 um to the west and south edges, 5.082 um to
+the east edge and 5.100 um to the north edge.
+
+The front end reaches 24.3 um east of the die's centre line (x = 115.64 um),
+so the four banks are not at the same distance from the crossbar. The pins of
+the west banks lie at x = 57.9 to 83.6 um, over and under the front end, and
+those of the east banks at x = 147.6 to 173.3 um. In top-14 the crossbar's
+cells spread from x = 62 to 168 um through the channels above and below the
+front end, and timing inside the top closed at the flow's slow and fast
+corners (setup +25.9 ps, hold +10.2 ps).
 
 10.3 Pins
 ---------
@@ -675,34 +694,82 @@ edge a horizontal one (M4 and M5 on a 48 nm pitch, M6 and M7 on 64 nm).
 =====================  ====  ====================  ============================  ========
 Edge                   Pins  Layers                Span                          Run
 =====================  ====  ====================  ============================  ========
-Die west, tuples       260   M6 200, M4 60         y = 215.7 to 266.6 um         top-05
-Die east, results      133   M4                    y = 231.4 to 244.0 um         top-05
-Die south, register,   347   M7                    x = 2.7 to 152.2 um           top-05
+Die west, tuples       260   M6 200, M4 60         y = 215.7 to 266.6 um         top-14
+Die east, results      133   M4                    y = 231.4 to 244.0 um         top-14
+Die south, register,   347   M7                    x = 79.1 to 156.3 um          top-14
 test, clocks, scan
-Bank, strip side       269   M5                    25.7 um from the column's     bank-09
+Bank, strip side       269   M5                    25.7 um from the column's     bank-13
                                                    middle eastwards
-Front end, east        654   M6 370, M4 284        whole edge, 94.5 um           front-07
-Front end, west        260   M6 200, M4 60         y = 26.4 to 77.3 um           front-07
+Front end, east        654   M6 370, M4 284        whole edge, 94.5 um           front-15
+Front end, west        260   M6 200, M4 60         y = 26.4 to 77.3 um           front-15
 =====================  ====  ====================  ============================  ========
 
 Each tuple pin of the die faces the front end's own pin on the same layer and
 track, so the tuple bus crosses the 5 um west edge in straight wires. The bank
-gathers its pins on the south edge (north edge when mirrored) between the
+gathers its pins on the south edge (north edge when flipped) between the
 middle of its logic column and the column's east end, a region of 33.1 um. At
 two M5 tracks apart (96 nm) the 269 pins take 25.7 um of it. The front end's
-east pins stand four tracks apart (front-07), which fills M6 over the whole
-edge and leaves about 200 of the 490 places on M4 free. The clock and reset
-pins stand within 6 um of the centre line on the south edge, where their trees
-start. Register and test pins reach the strip on M7 through the centre channel
-and over the lower banks.
+east pins stand four tracks apart, which fills M6 over the whole edge and
+leaves about 200 of the 490 places on M4 free.
+
+On the die's south edge the clock and reset pins stand within 6 um of the
+centre line, where their trees start (top-14). The 75 register-port pins and the 26
+scan pins of the top's own chains (``scan_in`` and ``scan_out`` 120 to 132)
+stand under the lower east bank, at x = 125.6 to 144.0 um, so that their
+nets can run straight north on M7 over that bank to the logic east of the
+front end. The other 242 scan and test pins take x = 79.1 to 156.3 um. South
+pins are kept out of line with the M7 power straps.
 
 10.4 Routing layers and power grid
 ----------------------------------
 
-Partitions route signals up to M6 and carry their power grid up to M6. The top
-routes signals up to M7, and M8 and M9 carry its power mesh. M6 and M8 both run
-horizontally, so the top puts M7 power straps over every partition, sharing M7
-with its signals, to join the M8 and M9 mesh to the partition M6 straps.
+Partitions route signals on M2 to M6 and clocks on M4 to M6, and carry their
+power grid up to their supply pins on M6. The top routes signals on M2 to M7
+and clocks on M4 to M7, and M8 and M9 carry its power mesh, with its supply
+pins on M9. M6 and M8 both run horizontally, so the top puts M7 power straps
+over every partition, sharing M7 with its signals, to join the M8 and M9 mesh
+to the partition M6 straps.
+
+The power grid is given in the following table. M1 and M2 carry one rail on
+each row boundary, and the straps on M5 to M9 stand in VDD and VSS pairs, with
+the pitch that of a pair.
+
+=====  ==========  =========  ===========  =========  ==========================
+Layer  Direction   Width, um  Spacing, um  Pitch, um  Where
+=====  ==========  =========  ===========  =========  ==========================
+M1     horizontal  0.018                   0.54       every level, on the rows
+M2     horizontal  0.018                   0.54       every level, on the rows
+M5     vertical    0.12       0.072        5.4        every level, logic rows
+M5     vertical    0.12       0.072        1.2        partitions, register files
+M5     vertical    0.12       0.072        5.4        partitions, SRAMs
+M6     horizontal  0.288      0.096        5.4        every level
+M7     vertical    0.64       2.06         5.4        top, over the whole die
+M8     horizontal  2.0        4.25         12.5       top, over the whole die
+M9     vertical    2.0        10.5         25.0       top, at the bump pitch
+=====  ==========  =========  ===========  =========  ==========================
+
+In the logic rows the rails are joined to the M5 straps, and M6 crosses
+those. Over a macro the M5 straps are dropped onto its M4 supply bars and
+joined to M6 above. The register files are only 6.1 to 8.4 um wide, so they
+take M5 pairs at 1.2 um, five to seven over each, to avoid carrying the
+macro's current sideways along its M4 bars. In the front end, the rows between
+the two macros of a pair get an extra M5 pair near each end, so that they are
+fed from both sides. A pair within 1 um of a regular one is left out, and
+front-15 has two, at x = 52.80 and 95.29 um. M7 is drawn at 0.64 um, the
+widest that rule M7.W.2 of the deck allows. The via arrays use a cut pitch of
+0.078 um between M6 and M7 and 0.114 um between M8 and M9, so that
+neighbouring arrays keep the deck's V6 and V8 spacing.
+
+The top's own rows get the partition grid up to M6, and its M7 straps take
+the partitions' M6 pins through vias only. The top's M5 straps stop at the
+1 um halo of each partition. On the north side of the front end the halo is
+0.5 um, so that the M5 VDD straps of the channel above reach the first row's
+VDD rail at y = 287.010 um. With the full halo pdngen placed no via stack on
+that rail, and it was fed only from its ends ("Rionegro-HJE Design Review",
+finding I-15). In top-14 those straps end at y = 286.987 um. The top's
+floorplan stops if any rail lies more than 10.8 um (two strap pitches) from
+a strap via, and in top-14 every VDD rail is within 4.422 um and every VSS
+rail within 4.614 um of one.
 
 11. Power and IR drop
 =====================
