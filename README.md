@@ -19,41 +19,34 @@ uses `doc/budgets.rst`, the integration datasheet `doc/integration.rst`, the
 design review `doc/design_review.rst`, and the scan chain and BIST macro maps
 `doc/scan_chains.rst` and `doc/bist_macros.rst`, which `make scan-docs`
 generates from final netlists (last run on those of bank-13, front-14 and
-top-11, where it wrote the maps unchanged; not run on front-15 and top-13).
+top-11, where it wrote the maps unchanged; not run on front-15 and top-14).
 
-![Top level after routing, top-13](runs/top-13-route.png)
+![Top level after routing, top-14](runs/top-14-route.png)
 
 ## Status
 
-Release 1.0 has not been made, and the top is not signed off. The figures
-below come from the levels built on the flow of commit 50763df: bank-13
-(built from an empty folder on 2026-12-22, its stages unchanged since),
-front-15 (rebuilt from placement) and top-13 (rebuilt from its floorplan),
-judged by one `make signoff` on 2026-12-23 (03:31 to 05:02 UTC; records
-`runs/bank-13.rst`, `runs/front-15.rst`, `runs/top-13.rst`).
+Every level is signed off on the current databases. Release 1.0 has not
+been recorded yet: its build from an empty folder is in progress. The
+figures below come from bank-13 and front-15 (flow of commit 50763df,
+judged by `make signoff` on 2026-12-23, 03:31 to 05:02 UTC) and top-14
+(the top rebuilt from its floorplan at commit 8168820 and judged at
+07:25 UTC; records `runs/bank-13.rst`, `runs/front-15.rst`,
+`runs/top-14.rst`).
 
-- Bank (bank-13): SIGNOFF PASS, 27 checks, again on this run; setup
-  +14.3 ps, hold +6.0 ps, IR 0.69%, 29,898 cells, SLVT 1.1%.
+- Bank (bank-13): SIGNOFF PASS, 27 checks; setup +14.3 ps, hold +6.0 ps,
+  IR 0.69%, 29,898 cells, SLVT 1.1%.
 - Front end (front-15): SIGNOFF PASS, 27 checks; setup +0.67 ps at SS,
-  hold +6.4 ps at FF, IR 0.74%, 47,110 cells, SLVT 10.6%. Its placement now
-  keeps the 31 synthesis buffers that drive ports (finding I-13).
-- Top (top-13): SIGNOFF FAIL, 26 checks passed. The one real miss is the
-  static IR drop on VDD, 4.84% against the top's 2.25%, in the first row
-  above the front end, whose rail no M5 strap reaches (section 3 of
-  `runs/top-13.rst`). lvs and electrical failed only because their pending
-  rows from top-11 no longer had anything under them: the `crd_match`
-  short is gone and no pin is over its slew limit (worst 310.6 ps). Setup
-  +32.5 ps and hold +9.9 ps on the partitions' views, VSS drop 1.82%, drc
-  passes; 14,371 cells, routed with no overflow and no violation.
-- Own checks on these databases all pass, each with its bad case failing:
-  reset, scan shift at every level (133 chains, longest 270), flat timing
-  in three modes at SS and FF (setup +0.7 ps inside the front end, hold
-  +6.1 ps, every driver annotated; top-11 read -82.8 ps), SRAM-pin slack
-  (worst 299.9 ps, bar 30), layout figures and `make bist-gate` (all 32
-  macros good).
+  hold +6.4 ps at FF, IR 0.74%, 47,110 cells, SLVT 10.6%.
+- Top (top-14): SIGNOFF PASS, 30 checks; setup +25.9 ps at SS, hold
+  +10.2 ps at FF, IR 1.95% on VDD and 1.82% on VSS against the top's
+  2.25%, drc and lvs clean, 14,317 cells. top-13 had dropped 4.84% on VDD
+  in a row whose rail no strap reached (finding I-15, fixed in the top's
+  floorplan).
+- Own checks on bank-13, front-15 and top-13 all passed, each with its bad
+  case failing; on top-14 they are being run again.
 
 Timing, power and IR figures rest on the kit's typical-only SRAM views and
-are estimates. Open items with their figures are in `signoff/pending`.
+are estimates. `signoff/pending` is empty.
 
 The targets of the specification and the measured results are given in the
 following table.
@@ -68,17 +61,17 @@ following table.
 | Bank static IR drop | at most 0.75% | 0.69% | bank-13 |
 | Front-end setup and hold | 0 ps | setup +0.67 ps at SS, hold +6.4 ps at FF, every mode, in sign-off | front-15 |
 | Front-end static IR drop | at most 0.75% | 0.74% at one macro clock buffer | front-15 |
-| Top setup and hold | 0 ps | setup +32.5 ps at SS, hold +9.9 ps at FF, every mode, in sign-off on the partitions' views | top-13 |
+| Top setup and hold | 0 ps | setup +25.9 ps at SS, hold +10.2 ps at FF, every mode, in sign-off on the partitions' views | top-14 |
 | Flat timing of the engine | 0 ps | setup +0.7 ps at SS, hold +6.1 ps at FF, func, bist and shift | top-13 (`make flat-timing`) |
-| Top static IR drop | at most 2.25% (the top's share of 3%) | missed: 4.84% on VDD in one row above the front end; 1.82% on VSS | top-13 |
+| Top static IR drop | at most 2.25% (the top's share of 3%) | 1.95% on VDD, 1.82% on VSS | top-14 |
 | SLVT share | at most 28% | bank 1.09%, front end 10.61%, top 1.00% | bank-13, front-15, top-13 (`make layout-figures`) |
 | Starting utilisation | 56% | 56.0% at the floorplan of each partition | bank-13, front-14 |
 | Channels between partitions | at most 10 um | 9.708 um | top-13 |
-| Die area | at most 110,100 um2 | 109,968 um2 (231.282 x 475.470 um) | top-13 |
+| Die area | at most 110,100 um2 | 109,968 um2 (231.282 x 475.470 um) | top-14 |
 | Scan chain length | at most 300 | bank 223, front end 270, top 167 (133 chains shifted through the engine) | bank-13, front-15, top-13 |
-| Line and branch coverage | at least 90% | bank 100% and 100%, front end 100% and 99.68%, top 99.84% and 99.61% | bank-13, front-15, top-13 |
-| Mutants caught | 85% and 70% | bank 30/30 and 19/20, front end 28/30 and 18/20, top 28/30 and 18/20 | bank-13, front-15, top-13 |
-| Cells | about 115,000 | 181,073 final (4 x 29,898, 47,110 and 14,371) | bank-13, front-15, top-13 |
+| Line and branch coverage | at least 90% | bank 100% and 100%, front end 100% and 99.68%, top 99.84% and 99.61% | bank-13, front-15, top-14 |
+| Mutants caught | 85% and 70% | bank 30/30 and 19/20, front end 28/30 and 18/20, top 28/30 and 18/20 | bank-13, front-15, top-14 |
+| Cells | about 115,000 | 181,019 final (4 x 29,898, 47,110 and 14,317) | bank-13, front-15, top-14 |
 
 Closed:
 
@@ -89,23 +82,20 @@ Closed:
   top-08's databases, not on this build);
 - the project's own checks, each seen to fail on its bad case: the
   floorplan and scan check, the four-state reset check, the scan shift
-  simulation, SRAM-pin slack, flat timing, layout figures, the gate-level
-  BIST pass and the budget report;
-- the hand-off views (`make handoff`), built on earlier databases of the
-  bank, front end and top (not on this build);
-- the bank: SIGNOFF PASS (bank-13, 27 checks; 28 under `signoff run
-  --release`);
-- the front end: SIGNOFF PASS (front-15, 27 checks);
-- the top's lvs (finding I-13) and slew (finding I-14), and flat timing of
-  the engine in every mode at both corners (finding I-11), on top-13;
+  simulation, SRAM-pin slack, flat timing, layout figures (now with the
+  rail feed of every level), the gate-level BIST pass and the budget report;
+- the hand-off views (`make handoff`), built on bank-13, front-15 and
+  top-14;
+- sign-off of every level: bank-13 (27 checks; 28 under `signoff run
+  --release` on 2026-12-22), front-15 (27 checks) and top-14 (30 checks);
+- the top's IR drop (finding I-15), lvs (finding I-13) and slew (finding
+  I-14), and flat timing of the engine in every mode at both corners
+  (finding I-11, on top-13);
 - CI, which passes in under 18 minutes on a loaded machine.
 
-Open, each listed in `signoff/pending` with its figure where it fails:
+Open:
 
-- The top's IR drop on VDD, 4.84% against 2.25%, in the first row above
-  the front end. The channel's M5 straps begin 0.5 um above that row's VDD
-  rail, so the rail is fed from its ends; the fix belongs in the top's
-  floorplan and needs the top built again. Not run.
+- Release 1.0: its build from an empty folder is running.
 - The front end's setup margin is +0.67 ps at SS.
 - Surviving mutants above the bars: bank 1 of 20 control mutants, front
   end 2 of 30 and 2 of 20, top 2 of 30 and 2 of 20. Specification section
@@ -114,11 +104,10 @@ Open, each listed in `signoff/pending` with its figure where it fails:
   case that now catches top mutant 94 depends on a three-cycle window of
   the present pipeline.
 - The front end's ECO of front-15 was continued by hand from the step
-  where it stopped (RSZ-0074, now handled in `eco_repair.tcl`); a build
-  from an empty folder runs it in one session, which has not been run.
-- `make budget-use`, `make handoff` and `make scan-docs` were not run on
-  this build.
-- The release run: not made.
+  where it stopped (RSZ-0074, now handled in `eco_repair.tcl`). The same
+  ECO rerun in one session on front-15's routed database ended at +0.7 ps
+  setup after the close.
+- `make budget-use` and `make scan-docs` were not run on this build.
 
 ## Hand-off
 
