@@ -18,9 +18,8 @@ final databases of bank-13 (``hje_bank``), front-15 (``hje_front``) and
 top-14 (``hje_top``). Run records are kept in ``runs/``, with the run table
 ``runs/runs.csv`` and the sign-off figures ``runs/signoff.csv``. Where a
 figure still comes from an older run, the text or table names that run. The
-bank (bank-13) and the front end (front-15) are signed off. Of the top's
-sign-off, only the static IR analysis has been run on top-14. The open items
-that concern integration are noted in the sections below.
+bank (bank-13), the front end (front-15) and the top (top-14) are signed
+off.
 
 The kit's Liberty for the SRAM macros is typical only (218 ps read at every
 corner). Every figure that rests on it is an estimate: the timing of paths
@@ -146,10 +145,9 @@ SS, front-15), against the 50 ps that sign-off allows. The top's port
 registers lie within 10.8 ps of the top's mean (top-14).
 
 Flat timing of the engine, with the partitions' netlists and parasitics in
-place of their views, was last run on top-13 with the same bank-13 and
-front-15. It passed in the func, bist and shift modes at SS and FF, with
-setup +0.7 ps inside the front end and hold +6.1 ps (top-13). It has not
-been run on top-14.
+place of their views, passes in the func, bist and shift modes at SS and FF,
+with setup +0.7 ps inside the front end and hold +6.0 ps (top-14 with
+bank-13 and front-15).
 
 The tuple inputs are captured inside the front end, whose registers are
 clocked later than the mean of the table. The top's flow keeps 20 ps of hold
@@ -219,9 +217,8 @@ none         ``rst_n``, ``reg_rst_n``                   1.0 ns to the           
                                                         synchroniser
 ===========  =========================================  ======================  ========  ======================
 
-The timing sign-off of top-14 on the partition views has not been run. The
-flow's final timing of top-14 in the functional mode reads setup +25.9 ps at
-SS and hold +10.2 ps at FF over the whole top, the tuple, result and register
+The timing sign-off of top-14 on the partition views reads setup +25.9 ps
+at SS and hold +10.2 ps at FF over every mode, the tuple, result and register
 ports included. The top's own scan outputs are held at 0 by ``test_mode``
 outside shift (since top-06), so their functional budget is met. Flat timing
 is given in section 3. How much of the partitions' port budgets the routed
@@ -269,9 +266,8 @@ Level                        Power      Of which  IR drop VDD  IR drop VSS  Shar
 ===========================  =========  ========  ===========  ===========  ========  ==============
 ``hje_bank``, each of four   48.43 mW   38.6 mW   0.61%        0.69%        0.75%     bank-13
 ``hje_front``                41.25 mW   26.2 mW   0.52%        0.74%        0.75%     front-15
-``hje_top``, own logic       5.33 mW              1.95%        1.82%        2.25%     power top-08,
-                                                                                      IR top-14
-Engine                       240.59 mW                                      3%        top-08
+``hje_top``, own logic       5.83 mW              1.95%        1.82%        2.25%     top-14
+Engine                       240.8 mW                                       3%        top-14
 ===========================  =========  ========  ===========  ===========  ========  ==============
 
 The drops of the levels add. In top-14 the top's worst drop on VDD lies over
@@ -281,9 +277,9 @@ the same rail, 0.61% on VDD (bank-13) and 0.74% on VSS (front-15), bounds the
 engine at 2.56% on each rail, within its 3%. The front end's worst drop lies
 at the clock buffer of its ``u_match1`` macro, 0.01% inside its share
 (front-15). The top's figure of the engine's power counts each partition by
-its view, so the partitions' own figures above are the measured ones. The
-power of top-14 has not been analysed, so the top's power figures are those
-of top-08.
+its view, so the partitions' own figures above are the measured ones, and
+the top's own logic is the engine's figure less four banks and the front
+end.
 
 6.3 Macro power assumed
 -----------------------
@@ -331,9 +327,9 @@ the partition chains to ``scan_out[119:0]``, which the top holds low
 otherwise. Chain 132 shifts on ``reg_clk``, so the tester pulses both clocks.
 One load takes 270 shift cycles, the longest chain (front-15). No chain holds
 a lockup latch. In the functional and BIST modes ``test_mode``, ``scan_en``
-and ``scan_in`` must be 0. The scan shift simulation of top-13 with front-15
+and ``scan_in`` must be 0. The scan shift simulation of top-14 with front-15
 and bank-13 shifted patterns through all 133 chains of their final netlists
-(1,503 shift cycles) and passed. It has not been run on top-14.
+(1,503 shift cycles) and passed.
 
 8. BIST
 =======
@@ -354,10 +350,10 @@ follows ("Rionegro-HJE Interface", sections 4 and 6).
 
 One run took 5,210 ``clk`` cycles in the testbench, from the start write to
 the STATUS read that showed bit 2, against the specification's 40,000 (bench
-figure ``bist_cycles``, all 32 macros good). On the final netlists of top-13,
+figure ``bist_cycles``, all 32 macros good). On the final netlists of top-14,
 front-15 and bank-13 (``make bist-gate``, zero delay, 1.0 ns clock) the same
 pass took 5,198 cycles, all 32 macros good, and with macro 17 made faulty
-that macro alone read bad. The gate-level run has not been made on top-14.
+that macro alone read bad.
 March C- is 10 operations on each of 256 addresses for each of two
 backgrounds, 5,120 cycles, and the bus pipeline, the result drain and the
 table clear take the rest. The run ends with the join tables cleared as by a

@@ -79,3 +79,29 @@ and 25 of all and 91 and 95 of the control mutants, each argued in the
 specification's section 13.4.
 
 The project's own checks on this build are in section 3.
+
+3. Own checks
+=============
+
+The project's own checks on bank-13, front-15 and top-14, by ``taskset -c
+8-14 make -k`` with the list of ``make signoff`` (07:26 to 08:01 UTC), each
+with its bad case failing as it must:
+
+==================  ===================================================
+Check               Result
+==================  ===================================================
+Reset               pass, control outputs known after reset
+Scan shift          pass at every level, 133 chains through the engine,
+                    longest 270, 1,503 shift cycles
+Flat timing         pass in func, bist and shift at SS and FF: setup
+                    +0.7 ps (inside the front end), hold +6.0 ps
+SRAM-pin slack      pass at every level, 32 macros, worst 299.9 ps at
+                    a bank's node macro read data (bar 30 ps)
+Layout figures      pass: SLVT 1.09%, 10.61% and 1.22%, channels at most
+                    9.708 um, pins on their edges, rails within 3.6,
+                    8.1 and 4.6 um of a strap via
+BIST on gates       pass, 5,198 cycles, all 32 macros good; macro 17
+                    alone bad in the faulty case
+==================  ===================================================
+
+Not run on this build: ``make budget-use`` and ``make scan-docs``.

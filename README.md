@@ -42,8 +42,11 @@ judged by `make signoff` on 2026-12-23, 03:31 to 05:02 UTC) and top-14
   2.25%, drc and lvs clean, 14,317 cells. top-13 had dropped 4.84% on VDD
   in a row whose rail no strap reached (finding I-15, fixed in the top's
   floorplan).
-- Own checks on bank-13, front-15 and top-13 all passed, each with its bad
-  case failing; on top-14 they are being run again.
+- Own checks on bank-13, front-15 and top-14 all pass, each with its bad
+  case failing: reset, scan shift at every level (133 chains, longest 270),
+  flat timing in three modes at SS and FF (setup +0.7 ps inside the front
+  end, hold +6.0 ps), SRAM-pin slack (worst 299.9 ps), layout figures and
+  `make bist-gate` (5,198 cycles, all 32 macros good).
 
 Timing, power and IR figures rest on the kit's typical-only SRAM views and
 are estimates. `signoff/pending` is empty.
@@ -56,19 +59,19 @@ following table.
 | Sustained throughput | at least 1.0 tuple per cycle | 1.0000 | bench `+test=workload` |
 | Probe latency, one-node hit | at most 20 cycles | 16 | bench `+test=latency` |
 | Walk step | at most 3 cycles | 3.00 | bench `+test=latency` |
-| BIST pass over 32 macros | under 40,000 cycles | 5,210 on the RTL, all 32 good; 5,198 on the final netlists of top-13, front-15 and bank-13 (`make bist-gate`), all 32 good | bench `+test=bist`, bist-gate |
+| BIST pass over 32 macros | under 40,000 cycles | 5,210 on the RTL, all 32 good; 5,198 on the final netlists of top-14, front-15 and bank-13 (`make bist-gate`), all 32 good | bench `+test=bist`, bist-gate |
 | Bank setup and hold | 0 ps | setup +14.3 ps at SS, hold +6.0 ps at FF, every mode, in sign-off | bank-13 |
 | Bank static IR drop | at most 0.75% | 0.69% | bank-13 |
 | Front-end setup and hold | 0 ps | setup +0.67 ps at SS, hold +6.4 ps at FF, every mode, in sign-off | front-15 |
 | Front-end static IR drop | at most 0.75% | 0.74% at one macro clock buffer | front-15 |
 | Top setup and hold | 0 ps | setup +25.9 ps at SS, hold +10.2 ps at FF, every mode, in sign-off on the partitions' views | top-14 |
-| Flat timing of the engine | 0 ps | setup +0.7 ps at SS, hold +6.1 ps at FF, func, bist and shift | top-13 (`make flat-timing`) |
+| Flat timing of the engine | 0 ps | setup +0.7 ps at SS, hold +6.0 ps at FF, func, bist and shift | top-14 (`make flat-timing`) |
 | Top static IR drop | at most 2.25% (the top's share of 3%) | 1.95% on VDD, 1.82% on VSS | top-14 |
-| SLVT share | at most 28% | bank 1.09%, front end 10.61%, top 1.00% | bank-13, front-15, top-13 (`make layout-figures`) |
+| SLVT share | at most 28% | bank 1.09%, front end 10.61%, top 1.22% | bank-13, front-15, top-14 (`make layout-figures`) |
 | Starting utilisation | 56% | 56.0% at the floorplan of each partition | bank-13, front-14 |
-| Channels between partitions | at most 10 um | 9.708 um | top-13 |
+| Channels between partitions | at most 10 um | 9.708 um | top-14 |
 | Die area | at most 110,100 um2 | 109,968 um2 (231.282 x 475.470 um) | top-14 |
-| Scan chain length | at most 300 | bank 223, front end 270, top 167 (133 chains shifted through the engine) | bank-13, front-15, top-13 |
+| Scan chain length | at most 300 | bank 223, front end 270, top 167 (133 chains shifted through the engine) | bank-13, front-15, top-14 |
 | Line and branch coverage | at least 90% | bank 100% and 100%, front end 100% and 99.68%, top 99.84% and 99.61% | bank-13, front-15, top-14 |
 | Mutants caught | 85% and 70% | bank 30/30 and 19/20, front end 28/30 and 18/20, top 28/30 and 18/20 | bank-13, front-15, top-14 |
 | Cells | about 115,000 | 181,019 final (4 x 29,898, 47,110 and 14,317) | bank-13, front-15, top-14 |
