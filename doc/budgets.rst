@@ -169,16 +169,14 @@ split here. The table is generated (``doc/budget_use.rst``, by
 
 .. include:: budget_use.rst
 
-The table above comes from top-08 with the final netlists of front-12 and
-bank-11 (``make budget-use`` of commit 33364a0 on those databases). Every
-group meets timing but two. The front end's responses miss by 134.2 ps: the
-path from the top's response stage for bank 2
-(``u_xbar/g_lane[2].u_rsp_stage``) uses 419 ps inside the front end against
-its 320 ps and 696 ps outside against 650 ps, because the top's 76 fF net to
-the front end's pin arrives with 1.32 ns of slew, which slows the front end's
-first cell too. The tuple input misses by 1.6 ps, with 729 ps outside
-against 500 ps; that figure also holds the capturing register's clock
-insertion (see above). Over their budgets with slack left are bank 2's
-request and response-ready inputs (339 and 355 ps of 320 inside) and the
-resets of banks 2 and 3 (334 and 359 ps of 300 outside). In top-07b with
-front-10 and bank-09 the responses had missed by 25.8 ps.
+The table above comes from top-14 with the final netlists of front-15 and
+bank-13 (``make budget-use`` of commit bcefc1d on those databases). Every
+group meets timing, the worst with 97.4 ps of slack (bank 2's reset, 331 ps
+of 300 outside). Over their budgets with slack left are the resets of banks
+0, 2 and 3 (301, 331 and 314 ps of 300 outside), bank 0's BIST result
+(267 ps of 250 inside) and the tuple input (608 ps of 500 outside, which
+holds the capturing register's clock insertion, see above). In top-08 with
+front-12 and bank-11 the front end's responses had missed by 134.2 ps,
+behind 1.32 ns of slew at the front end's pin, which the limit on partition
+inputs at the top's global route removed ("Rionegro-HJE Design Review",
+finding I-11).
