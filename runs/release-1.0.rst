@@ -62,10 +62,87 @@ and the top from 08:11 to 08:35 UTC.
 
 Each level by ``signoff run signoff/LEVEL.toml --release`` in the clone:
 the bank on cores 8 to 14 (08:13 to 08:21 UTC), the front end on cores 8
-to 14 (08:23 to 08:39 UTC) and the top on cores 0 to 9 (from 08:43 UTC), once the make's own runs
-had stopped.
+to 14 (08:23 to 08:39 UTC) and the top on cores 0 to 9 (08:43 to 09:16 UTC), once the make's
+own runs had stopped.
 
 ::
 
    SIGNOFF PASS hje_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
    SIGNOFF PASS hje_front: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS hje_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The main figures of the three runs are given in the following table.
+
+===================  ===============  ===============  ===============
+Figure               ``hje_bank``     ``hje_front``    ``hje_top``
+===================  ===============  ===============  ===============
+Setup, SS            +13.7 ps         +0.67 ps         +33.0 ps
+Hold, FF             +6.1 ps          +6.4 ps          +11.3 ps
+IR drop VDD / VSS    0.61% / 0.69%    0.52% / 0.74%    1.95% / 1.82%
+IR share             0.75%            0.75%            2.25%
+Worst slew, SS       308.1 ps         292.4 ps         290.1 ps
+Power, workload TT   48.43 mW         41.25 mW         240.8 mW (engine)
+Final cells          29,898           47,110           14,250
+Cell area            4,236.5 um2      6,668.9 um2      2,231.9 um2
+Mutants, all         30 of 30         28 of 30         28 of 30
+Mutants, control     19 of 20         18 of 20         18 of 20
+Coverage, lines      100%             100%             99.84%
+Coverage, branches   100%             99.68%           99.61%
+drc, lvs             pass, pass       pass, pass       pass, pass
+===================  ===============  ===============  ===============
+
+The die is 231.282 x 475.470 um (109,968 um2, goal 110,100). The surviving
+mutants are bank 93 of the control set, front end 19 and 28 of all and 95
+and 101 of the control set, and top 19 and 25 of all and 91 and 95 of the
+control set, each argued in the specification's section 13.4.
+Layout: ``runs/release-1.0-top.png``.
+
+4. Own checks
+=============
+
+The make's own checks on cores 10 to 14 (08:35 to 09:13 UTC), each with
+its bad case failing as it must:
+
+==================  ===================================================
+Check               Result
+==================  ===================================================
+Reset               pass, control outputs known after reset
+Scan shift          pass at every level, 133 chains through the engine,
+                    longest 270, 1,503 shift cycles
+Flat timing         pass in func, bist and shift at SS and FF: setup
+                    +0.7 ps (inside the front end), hold +6.1 ps
+SRAM-pin slack      pass at every level, 32 macros, worst 300.2 ps
+                    (bar 30 ps)
+Layout figures      pass: SLVT 1.09%, 10.61% and 1.94%, channels at most
+                    9.708 um, pins on their edges, rails within 3.6,
+                    8.1 and 4.6 um of a strap via
+BIST on gates       pass, 5,198 cycles, all 32 macros good; macro 17
+                    alone bad in the faulty case
+==================  ===================================================
+
+The make itself ended with an error, because its sign-off runs had stopped
+on the refused option (section 1).
+
+5. Hand-off and documents
+=========================
+
+In the release build folder, after the sign-off runs:
+
+* ``make handoff`` wrote the views of every level (GDS, LEF, Liberty and
+  SPEF at slow, typical and fast, netlist, SDC of each mode, clock table)
+  in 1 min 55 s on 15 cores at 2 threads a job.
+* ``make budget-use``: every port group meets timing, the worst with
+  109.1 ps of slack (``BUDGET PASS 49 groups split``).
+* ``make scan-docs`` wrote the scan chain and BIST macro maps unchanged
+  from the release's final netlists.
+
+6. Not checked
+==============
+
+* The figures of these runs are not in ``runs/signoff.csv``, which holds
+  those of bank-13, front-15 and top-13, since signoff records in a run of
+  its own and a further run of every level was not made. The record check
+  of each release run passed against them.
+* Timing, power and IR figures rest on the kit's typical-only SRAM views
+  and are estimates.
+* The front end's setup margin is +0.67 ps at SS.

@@ -41,3 +41,6 @@ top-12,hje_top,trials on top-11's tree and route databases with the views of ban
 front-15,hje_front,placement to GDS and views with port-driving buffers kept; ECO repair restarted after RSZ-0074; whole sign-off,47110,134.9 x 96.7,61.4,10.6,0.67,0.0,105.5,6.4,0,0,SIGNOFF PASS (27 checks)
 top-13,hje_top,final views of bank-13 and front-15; partition input limit at global route; ECO split buffers; GDS; whole sign-off,14371,231.3 x 475.5,82.3,1.0,32.5,0.0,194.0,9.9,0,0,SIGNOFF FAIL (26 passed): IR drop VDD 4.84% (limit 2.25) in the row above the front end; lvs and electrical failed only on stale pending rows; flat timing passes (+0.7 ps setup; +6.1 ps hold)
 top-14,hje_top,floorplan to GDS on bank-13 and front-15 views; front-end grid north halo 0.5 um so every rail reaches a strap via; whole sign-off,14317,231.3 x 475.5,82.3,1.2,25.9,0.0,188.5,10.2,0,0,SIGNOFF PASS (30 checks): IR drop VDD 1.95% and VSS 1.82%
+release-1.0 bank,hje_bank,synthesis to GDS and views from an empty build folder (commit 8b847d1); signoff --release,29898,105.8 x 174.7,60.2,1.1,13.7,0.0,92.9,6.1,0,0,SIGNOFF PASS (28 checks under --release)
+release-1.0 front,hje_front,synthesis to GDS and views from an empty build folder (commit 8b847d1); ECO in one session; signoff --release,47110,134.9 x 96.7,61.4,10.6,0.67,0.0,105.5,6.4,0,0,SIGNOFF PASS (28 checks under --release); netlist and DEF equal to front-15
+release-1.0 top,hje_top,synthesis to GDS on the release partitions' views; signoff --release,14250,231.3 x 475.5,82.2,1.9,33.0,0.0,204.4,11.3,0,0,SIGNOFF PASS (30 checks under --release); IR 1.95% VDD and 1.82% VSS; flat timing +0.7/+6.1 ps

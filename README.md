@@ -18,34 +18,32 @@ macros. The specification is `doc/spec.rst`, the port and register behaviour
 uses `doc/budgets.rst`, the integration datasheet `doc/integration.rst`, the
 design review `doc/design_review.rst`, and the scan chain and BIST macro maps
 `doc/scan_chains.rst` and `doc/bist_macros.rst`, which `make scan-docs`
-generates from final netlists (last run on those of bank-13, front-14 and
-top-11, where it wrote the maps unchanged; not run on front-15 and top-14).
+generates from final netlists (last run on those of release 1.0, where it
+wrote the maps unchanged).
 
-![Top level after routing, top-14](runs/top-14-route.png)
+![Top level after routing, release 1.0](runs/release-1.0-top.png)
 
 ## Status
 
-Every level is signed off on the current databases. Release 1.0 has not
-been recorded yet: its build from an empty folder is in progress. The
-figures below come from bank-13 and front-15 (flow of commit 50763df,
-judged by `make signoff` on 2026-12-23, 03:31 to 05:02 UTC) and top-14
-(the top rebuilt from its floorplan at commit 8168820 and judged at
-07:25 UTC; records `runs/bank-13.rst`, `runs/front-15.rst`,
-`runs/top-14.rst`).
+Release 1.0 is made: every level is signed off. It was built from commit
+8b847d1 in a clean clone with an empty build folder on 2026-12-23 (05:58
+to 09:16 UTC) and judged by `signoff run --release` on every level
+(record `runs/release-1.0.rst`).
 
-- Bank (bank-13): SIGNOFF PASS, 27 checks; setup +14.3 ps, hold +6.0 ps,
-  IR 0.69%, 29,898 cells, SLVT 1.1%.
-- Front end (front-15): SIGNOFF PASS, 27 checks; setup +0.67 ps at SS,
-  hold +6.4 ps at FF, IR 0.74%, 47,110 cells, SLVT 10.6%.
-- Top (top-14): SIGNOFF PASS, 30 checks; setup +25.9 ps at SS, hold
-  +10.2 ps at FF, IR 1.95% on VDD and 1.82% on VSS against the top's
-  2.25%, drc and lvs clean, 14,317 cells. top-13 had dropped 4.84% on VDD
-  in a row whose rail no strap reached (finding I-15, fixed in the top's
-  floorplan).
-- Own checks on bank-13, front-15 and top-14 all pass, each with its bad
-  case failing: reset, scan shift at every level (133 chains, longest 270),
+- Bank: SIGNOFF PASS, 28 checks; setup +13.7 ps, hold +6.1 ps, IR 0.69%,
+  29,898 cells, SLVT 1.1%.
+- Front end: SIGNOFF PASS, 28 checks; setup +0.67 ps at SS, hold +6.4 ps
+  at FF, IR 0.74%, 47,110 cells, SLVT 10.6%. Its final netlist and DEF are
+  equal to front-15's, whose ECO had been finished by hand; the ECO now runs
+  in one session.
+- Top: SIGNOFF PASS, 30 checks; setup +33.0 ps at SS, hold +11.3 ps at FF,
+  IR 1.95% on VDD and 1.82% on VSS against the top's 2.25%, drc and lvs
+  clean, 14,250 cells. top-13 had dropped 4.84% on VDD in a row whose rail
+  no strap reached (finding I-15, fixed in the top's floorplan, top-14).
+- Own checks on the release databases all pass, each with its bad case
+  failing: reset, scan shift at every level (133 chains, longest 270),
   flat timing in three modes at SS and FF (setup +0.7 ps inside the front
-  end, hold +6.0 ps), SRAM-pin slack (worst 299.9 ps), layout figures and
+  end, hold +6.1 ps), SRAM-pin slack (worst 300.2 ps), layout figures and
   `make bist-gate` (5,198 cycles, all 32 macros good).
 
 Timing, power and IR figures rest on the kit's typical-only SRAM views and
@@ -59,46 +57,44 @@ following table.
 | Sustained throughput | at least 1.0 tuple per cycle | 1.0000 | bench `+test=workload` |
 | Probe latency, one-node hit | at most 20 cycles | 16 | bench `+test=latency` |
 | Walk step | at most 3 cycles | 3.00 | bench `+test=latency` |
-| BIST pass over 32 macros | under 40,000 cycles | 5,210 on the RTL, all 32 good; 5,198 on the final netlists of top-14, front-15 and bank-13 (`make bist-gate`), all 32 good | bench `+test=bist`, bist-gate |
-| Bank setup and hold | 0 ps | setup +14.3 ps at SS, hold +6.0 ps at FF, every mode, in sign-off | bank-13 |
-| Bank static IR drop | at most 0.75% | 0.69% | bank-13 |
-| Front-end setup and hold | 0 ps | setup +0.67 ps at SS, hold +6.4 ps at FF, every mode, in sign-off | front-15 |
-| Front-end static IR drop | at most 0.75% | 0.74% at one macro clock buffer | front-15 |
-| Top setup and hold | 0 ps | setup +25.9 ps at SS, hold +10.2 ps at FF, every mode, in sign-off on the partitions' views | top-14 |
-| Flat timing of the engine | 0 ps | setup +0.7 ps at SS, hold +6.0 ps at FF, func, bist and shift | top-14 (`make flat-timing`) |
-| Top static IR drop | at most 2.25% (the top's share of 3%) | 1.95% on VDD, 1.82% on VSS | top-14 |
-| SLVT share | at most 28% | bank 1.09%, front end 10.61%, top 1.22% | bank-13, front-15, top-14 (`make layout-figures`) |
-| Starting utilisation | 56% | 56.0% at the floorplan of each partition | bank-13, front-14 |
-| Channels between partitions | at most 10 um | 9.708 um | top-14 |
-| Die area | at most 110,100 um2 | 109,968 um2 (231.282 x 475.470 um) | top-14 |
-| Scan chain length | at most 300 | bank 223, front end 270, top 167 (133 chains shifted through the engine) | bank-13, front-15, top-14 |
-| Line and branch coverage | at least 90% | bank 100% and 100%, front end 100% and 99.68%, top 99.84% and 99.61% | bank-13, front-15, top-14 |
-| Mutants caught | 85% and 70% | bank 30/30 and 19/20, front end 28/30 and 18/20, top 28/30 and 18/20 | bank-13, front-15, top-14 |
-| Cells | about 115,000 | 181,019 final (4 x 29,898, 47,110 and 14,317) | bank-13, front-15, top-14 |
+| BIST pass over 32 macros | under 40,000 cycles | 5,210 on the RTL, all 32 good; 5,198 on the final netlists (`make bist-gate`), all 32 good | bench `+test=bist`, release-1.0 |
+| Bank setup and hold | 0 ps | setup +13.7 ps at SS, hold +6.1 ps at FF, every mode, in sign-off | release-1.0 |
+| Bank static IR drop | at most 0.75% | 0.69% | release-1.0 |
+| Front-end setup and hold | 0 ps | setup +0.67 ps at SS, hold +6.4 ps at FF, every mode, in sign-off | release-1.0 |
+| Front-end static IR drop | at most 0.75% | 0.74% at one macro clock buffer | release-1.0 |
+| Top setup and hold | 0 ps | setup +33.0 ps at SS, hold +11.3 ps at FF, every mode, in sign-off on the partitions' views | release-1.0 |
+| Flat timing of the engine | 0 ps | setup +0.7 ps at SS, hold +6.1 ps at FF, func, bist and shift | release-1.0 (`make flat-timing`) |
+| Top static IR drop | at most 2.25% (the top's share of 3%) | 1.95% on VDD, 1.82% on VSS | release-1.0 |
+| SLVT share | at most 28% | bank 1.09%, front end 10.61%, top 1.94% | release-1.0 (`make layout-figures`) |
+| Starting utilisation | 56% | 56.0% at the floorplan of each partition | release-1.0 |
+| Channels between partitions | at most 10 um | 9.708 um | release-1.0 |
+| Die area | at most 110,100 um2 | 109,968 um2 (231.282 x 475.470 um) | release-1.0 |
+| Scan chain length | at most 300 | bank 223, front end 270, top 167 (133 chains shifted through the engine) | release-1.0 |
+| Line and branch coverage | at least 90% | bank 100% and 100%, front end 100% and 99.68%, top 99.84% and 99.61% | release-1.0 |
+| Mutants caught | 85% and 70% | bank 30/30 and 19/20, front end 28/30 and 18/20, top 28/30 and 18/20 | release-1.0 |
+| Cells | about 115,000 | 180,952 final (4 x 29,898, 47,110 and 14,250) | release-1.0 |
 
 Closed:
 
 - the specification and review table, both Murphi models, the RTL of every
   level at full size, and the testbench with its figures;
 - constraints in three modes with port budgets, and the report of how much
-  of each budget the routed design uses (`make budget-use`, last run on
-  top-08's databases, not on this build);
+  of each budget the routed design uses (`make budget-use` on the release,
+  every group met, worst +109.1 ps);
 - the project's own checks, each seen to fail on its bad case: the
   floorplan and scan check, the four-state reset check, the scan shift
-  simulation, SRAM-pin slack, flat timing, layout figures (now with the
-  rail feed of every level), the gate-level BIST pass and the budget report;
-- the hand-off views (`make handoff`), built on bank-13, front-15 and
-  top-14;
-- sign-off of every level: bank-13 (27 checks; 28 under `signoff run
-  --release` on 2026-12-22), front-15 (27 checks) and top-14 (30 checks);
+  simulation, SRAM-pin slack, flat timing, layout figures (with the rail
+  feed of every level), the gate-level BIST pass and the budget report;
+- the hand-off views (`make handoff`) and the scan chain and BIST macro
+  maps, on the release databases;
+- sign-off of every level under `--release` (release-1.0);
 - the top's IR drop (finding I-15), lvs (finding I-13) and slew (finding
-  I-14), and flat timing of the engine in every mode at both corners
-  (finding I-11, on top-13);
-- CI, which passes in under 18 minutes on a loaded machine.
+  I-14), flat timing of the engine in every mode at both corners (finding
+  I-11), and the front end's ECO in one session (RSZ-0074 retry);
+- CI, which passed in 10 min 38 s on a clean clone with an empty HOME.
 
 Open:
 
-- Release 1.0: its build from an empty folder is running.
 - The front end's setup margin is +0.67 ps at SS.
 - Surviving mutants above the bars: bank 1 of 20 control mutants, front
   end 2 of 30 and 2 of 20, top 2 of 30 and 2 of 20. Specification section
@@ -106,11 +102,11 @@ Open:
   change an output that no test within the interface reaches. The bench
   case that now catches top mutant 94 depends on a three-cycle window of
   the present pipeline.
-- The front end's ECO of front-15 was continued by hand from the step
-  where it stopped (RSZ-0074, now handled in `eco_repair.tcl`). The same
-  ECO rerun in one session on front-15's routed database ended at +0.7 ps
-  setup after the close.
-- `make budget-use` and `make scan-docs` were not run on this build.
+- `runs/signoff.csv` holds the figures of bank-13, front-15 and top-13,
+  not the release's, since signoff records only in a run of its own; each
+  release run's record check passed against them.
+- The engine holds 180,952 cells against the 115,000 planned
+  (specification section 10.1).
 
 ## Hand-off
 
@@ -132,16 +128,16 @@ The test command, which CI runs through `.ci/run`, is:
 It runs `signoff run --only lock,design,bench,mutants` on every level, the
 bank's flow through global placement with the floorplan and scan check, and
 `signoff run --early` on the placed bank and on the synthesised front end and
-top, then the four-state reset simulation. On a clean clone of commit 50763df
-with an empty HOME, `.ci/run` passed in 17 min 25 s on cores 10 to 14, beside
-the top's sign-off on the others; later commits change only the README and
-the records in `runs/` and `signoff/pending`.
+top, then the four-state reset simulation. On a clean clone of commit e299e70
+with an empty HOME, `.ci/run` passed in 10 min 38 s on an otherwise idle
+machine; later commits change only the README, the documents and the
+records in `runs/`.
 
 Other targets are given in the following table.
 
 | Target | Result |
 |---|---|
-| `make signoff` | every level to GDS (the front end on cores 0-7 at 8 threads beside the bank on cores 8-14 at 7 threads, then the top), `signoff run --record` whole on the bank and the front end while the top is built, then on the top beside the project's own checks |
+| `make signoff` | every level to GDS (the front end on cores 0-7 at 8 threads beside the bank on cores 8-14 at 7 threads, then the top), `signoff run --record` whole on the bank and the front end while the top is built, then on the top beside the project's own checks; signoff refuses `--release` together with `--record`, so a release runs `signoff run signoff/LEVEL.toml --release` on each level afterwards, partitions first |
 | `make handoff` | the integration views of every level under `build/handoff/LEVEL`: GDS, LEF, Liberty at slow, typical and fast (one corner a session, no driving cell), netlist, SPEF a corner, SDC of each mode, and a clock table |
 | `make bist-gate`, `bist-gate-bad` | a BIST pass through the register port on the final netlists of the whole engine at 1.0 ns (Icarus, zero delay), all 32 macros good; with one macro made faulty, exactly that one bad |
 | `make bench` | the testbench's runs through `signoff` on the top |
