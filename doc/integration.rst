@@ -14,12 +14,14 @@ channel, and the register port, clocks, resets and test pins are on the south
 edge. Its function at the ports is specified in "Rionegro-HJE Interface".
 
 Every figure below names the run it comes from. The figures are those of the
-final databases of bank-13 (``hje_bank``), front-15 (``hje_front``) and
-top-14 (``hje_top``). Run records are kept in ``runs/``, with the run table
-``runs/runs.csv`` and the sign-off figures ``runs/signoff.csv``. Where a
-figure still comes from an older run, the text or table names that run. The
-bank (bank-13), the front end (front-15) and the top (top-14) are signed
-off.
+final databases of the release run release-1.0, which built ``hje_bank``,
+``hje_front`` and ``hje_top`` from an empty build folder at commit 8b847d1.
+Its front end has the same final netlist and DEF as front-15. Run records are
+kept in ``runs/``, with the run table ``runs/runs.csv`` and the sign-off
+figures ``runs/signoff.csv``. Where a figure still comes from an older run,
+the text or table names that run. Every level of release-1.0 is signed off
+under ``signoff run --release``, with 28 checks for the bank, 28 for the front
+end and 30 for the top.
 
 The kit's Liberty for the SRAM macros is typical only (218 ps read at every
 corner). Every figure that rests on it is an estimate: the timing of paths
@@ -32,9 +34,9 @@ therefore every power and IR-drop figure of this document.
 2.1 Outline
 -----------
 
-The engine is a rectangle of 231.282 x 475.470 um (109,968 um2, top-14), so
-sixteen engines take 1.760 mm2. The derivation from the partition outlines is
-in "Rionegro-HJE Specification", section 10. The engine routes signals on M2
+The engine is a rectangle of 231.282 x 475.470 um (109,968 um2, release-1.0),
+so sixteen engines take 1.760 mm2. The derivation from the partition outlines
+is in "Rionegro-HJE Specification", section 10. The engine routes signals on M2
 to M7 and carries its supply mesh on M8 and M9, so it uses every routing layer
 of the kit and the chip routes nothing over it.
 
@@ -43,8 +45,8 @@ of the kit and the chip routes nothing over it.
 
 The signal pins of the engine, by edge and layer, are given in the following
 table. Positions are pin centres from the engine's lower-left corner in the
-final database of top-14, as its abstract from ``make handoff`` gives them.
-Every pin sits on the die edge.
+final database of release-1.0, as its abstract from ``make handoff`` gives
+them. Every pin sits on the die edge.
 
 ==============  ==================================================  =====  =====  ==========================
 Edge            Ports                                               Pins   Layer  Position
@@ -69,7 +71,7 @@ the scan unit's wires should arrive on M6 and M4 at those heights. The result
 pins stand two M4 tracks apart and take 12.7 um of the east edge. The south
 pins keep out of line with the engine's M7 supply straps.
 
-The supply pins are given in the following table (top-14).
+The supply pins are given in the following table (release-1.0).
 
 =====  =====  ======  ==========  ==================================  ===================
 Net    Layer  Straps  Width       x                                   y
@@ -94,8 +96,8 @@ Clock        Functional and BIST   Shift     Clocks
 Setup uncertainty is 30 ps and hold uncertainty 10 ps in every mode. The clock
 pins are driven, for timing, by ``BUFx4_ASAP7_75t_R``. Each clock is one tree
 from its south pin. ``clk`` reaches the five partition clock pins and the top's
-own 1,994 flip-flops, ``reg_clk`` the register port's 80 (top-14), and every
-partition balances its own tree below its pin.
+own 1,994 flip-flops, ``reg_clk`` the register port's 80 (release-1.0), and
+every partition balances its own tree below its pin.
 
 The port budgets of section 5 count from the mean clock arrival at the
 engine's port registers. The chip's registers at the other end of each port
@@ -108,51 +110,50 @@ for ``reg_clk``, 500 ps in shift).
 The values of this table come from ``build/handoff/<level>/clocks.txt``,
 which ``make handoff`` writes with the project's clock script
 (``flow/scripts/handoff_clocks.tcl``) from each level's final database and
-its extracted parasitics, for bank-13, front-15 and top-14. A clock pin's
+its extracted parasitics, for release-1.0. A clock pin's
 latency there is its rising arrival midway between the early and late
 paths. The offset is the largest distance of a port register from the mean
 over the flip-flops of its clock, which is the arrival that the port budgets
 count from. At the top, the partitions are measured at their clock pins, and
 their own insertion is inside their views.
 
-=============  ===========================================  =============  =============  ========
+=============  ===========================================  =============  =============  ===========
 Level          Figure                                       SS             FF             Run
-=============  ===========================================  =============  =============  ========
-``hje_top``    ``clk`` insertion at own flip-flops, min,    443.1, 456.4,  275.2, 284.1,  top-14
-               mean, max                                    478.2 ps       302.8 ps
-``hje_top``    ``clk`` at port registers, mean at inputs    456.5 and      283.5 and      top-14
-               and at outputs, and offset                   456.1 ps,      283.6 ps,
-                                                            10.8 ps        8.9 ps
-``hje_top``    ``reg_clk`` insertion, min, mean, max        209.0, 210.6,  145.7, 146.9,  top-14
-                                                            212.0 ps       148.4 ps
-``hje_top``    ``reg_clk`` at port registers, offset        1.6 ps         1.5 ps         top-14
-``hje_top``    ``clk`` at the five partition clock pins,    188.5 to       126.0 to       top-14
-               min to max                                   218.5 ps       155.3 ps
-``hje_bank``   ``clk`` at flip-flops below its pin, min,    241.4, 254.4,  150.2, 158.4,  bank-13
+=============  ===========================================  =============  =============  ===========
+``hje_top``    ``clk`` insertion at own flip-flops, min,    463.5, 479.5,  292.7, 302.6,  release-1.0
+               mean, max                                    502.4 ps       323.1 ps
+``hje_top``    ``clk`` at port registers, mean at inputs    480.3 and      302.2 and      release-1.0
+               and at outputs, and offset                   480.1 ps,      302.5 ps,
+                                                            11.1 ps        8.9 ps
+``hje_top``    ``reg_clk`` insertion, min, mean, max        187.1, 188.8,  126.7, 127.9,  release-1.0
+                                                            190.2 ps       129.4 ps
+``hje_top``    ``reg_clk`` at port registers, offset        1.8 ps         1.5 ps         release-1.0
+``hje_top``    ``clk`` at the five partition clock pins,    206.4 to       140.9 to       release-1.0
+               min to max                                   234.4 ps       168.9 ps
+``hje_bank``   ``clk`` at flip-flops below its pin, min,    241.4, 254.4,  150.2, 158.5,  release-1.0
                mean, max                                    270.4 ps       167.8 ps
-``hje_bank``   ``clk`` at macro pins below its pin          246.3 to       152.5 to       bank-13
-               (estimate)                                   273.0 ps       169.1 ps
-``hje_bank``   ``clk`` at port registers, offset            12.5 ps        7.6 ps         bank-13
-``hje_front``  ``clk`` at flip-flops below its pin, min,    270.8, 300.9,  161.6, 183.5,  front-15
+``hje_bank``   ``clk`` at macro pins below its pin          246.3 to       152.5 to       release-1.0
+               (estimate)                                   272.6 ps       168.8 ps
+``hje_bank``   ``clk`` at port registers, offset            12.5 ps        7.6 ps         release-1.0
+``hje_front``  ``clk`` at flip-flops below its pin, min,    270.8, 300.9,  161.6, 183.5,  release-1.0
                mean, max                                    322.7 ps       202.2 ps
-``hje_front``  ``clk`` at macro pins below its pin          314.9 to       189.9 to       front-15
+``hje_front``  ``clk`` at macro pins below its pin          314.9 to       189.9 to       release-1.0
                (estimate)                                   321.6 ps       195.1 ps
-``hje_front``  ``clk`` at port registers, offset            29.5 ps        21.8 ps        front-15
-=============  ===========================================  =============  =============  ========
+``hje_front``  ``clk`` at port registers, offset            29.5 ps        21.8 ps        release-1.0
+=============  ===========================================  =============  =============  ===========
 
 The front end's input registers spread furthest from its mean (29.5 ps at
-SS, front-15), against the 50 ps that sign-off allows. The top's port
-registers lie within 10.8 ps of the top's mean (top-14).
+SS, release-1.0), against the 50 ps that sign-off allows. The top's port
+registers lie within 11.1 ps of the top's mean (release-1.0).
 
 Flat timing of the engine, with the partitions' netlists and parasitics in
 place of their views, passes in the func, bist and shift modes at SS and FF,
-with setup +0.7 ps inside the front end and hold +6.0 ps (top-14 with
-bank-13 and front-15).
+with setup +0.7 ps inside the front end and hold +6.1 ps (release-1.0).
 
 The tuple inputs are captured inside the front end, whose registers are
 clocked later than the mean of the table. The top's flow keeps 20 ps of hold
-margin at a partition input pin, and in top-14 its ECO placed hold buffers
-ahead of 206 of the front end's tuple input pins.
+margin at a partition input pin, and in release-1.0 its ECO placed hold
+buffers ahead of 159 of the front end's tuple input pins.
 
 4. Resets
 =========
@@ -217,12 +218,12 @@ none         ``rst_n``, ``reg_rst_n``                   1.0 ns to the           
                                                         synchroniser
 ===========  =========================================  ======================  ========  ======================
 
-The timing sign-off of top-14 on the partition views reads setup +25.9 ps
-at SS and hold +10.2 ps at FF over every mode, the tuple, result and register
+The timing sign-off of release-1.0 on the partition views reads setup +33.0 ps
+at SS and hold +11.3 ps at FF over every mode, the tuple, result and register
 ports included. The top's own scan outputs are held at 0 by ``test_mode``
-outside shift (since top-06), so their functional budget is met. Flat timing
-is given in section 3. How much of the partitions' port budgets the routed
-design uses is in "Rionegro-HJE Partition Port Budgets", section 6.
+outside shift (since top-06), so their functional budget is met. Flat timing is
+given in section 3. How much of the partitions' port budgets the routed design
+uses is in "Rionegro-HJE Partition Port Budgets", section 6.
 
 6. Power
 ========
@@ -230,13 +231,13 @@ design uses is in "Rionegro-HJE Partition Port Budgets", section 6.
 6.1 Rails and bumps
 -------------------
 
-The engine has one supply domain, VDD and VSS, on the M9 straps of section
-2.2. Its static IR analysis feeds the top's mesh at the bump sites of the die's
-grid over the block, as given in the following table
-(``signoff/hje_top.toml``). Each site is a 16 um pad, modelled as five points
-3.2 um apart along the M9 strap under it, which gives the 225 VDD and 180 VSS
-points of the analysis of top-14. The chip's bump map must put a bump of the
-rail on every listed site, or the IR analysis must be repeated.
+The engine has one supply domain, VDD and VSS, on the M9 straps of section 2.2.
+Its static IR analysis feeds the top's mesh at the bump sites of the die's grid
+over the block, as given in the following table (``signoff/hje_top.toml``).
+Each site is a 16 um pad, modelled as five points 3.2 um apart along the M9
+strap under it, which gives the 225 VDD and 180 VSS points of the analysis of
+release-1.0. The chip's bump map must put a bump of the rail on every listed
+site, or the IR analysis must be repeated.
 
 =====  ================================  ================================  =====
 Rail   x                                 y                                 Sites
@@ -247,7 +248,7 @@ VSS    31.08 + 50i um, i = 0..3          50 + 50j um, j = 0..8             36
 
 Inside the engine, the top's M7 straps drop vias onto the partitions' M6
 supply pins, and each partition's own analysis feeds it over those pins (32
-shapes a rail in bank-13, 18 in front-15).
+shapes a rail in the bank and 18 in the front end, release-1.0).
 
 6.2 Power and IR drop
 ---------------------
@@ -264,22 +265,21 @@ because the macro power rests on assumed figures and the typical-only Liberty.
 Level                        Power      Of which  IR drop VDD  IR drop VSS  Share of  Run
                                         macros                              3%
 ===========================  =========  ========  ===========  ===========  ========  ==============
-``hje_bank``, each of four   48.43 mW   38.6 mW   0.61%        0.69%        0.75%     bank-13
-``hje_front``                41.25 mW   26.2 mW   0.52%        0.74%        0.75%     front-15
-``hje_top``, own logic       5.83 mW              1.95%        1.82%        2.25%     top-14
-Engine                       240.8 mW                                       3%        top-14
+``hje_bank``, each of four   48.43 mW   38.6 mW   0.61%        0.69%        0.75%     release-1.0
+``hje_front``                41.25 mW   26.2 mW   0.52%        0.74%        0.75%     release-1.0
+``hje_top``, own logic       5.83 mW              1.95%        1.82%        2.25%     release-1.0
+Engine                       240.8 mW                                       3%        release-1.0
 ===========================  =========  ========  ===========  ===========  ========  ==============
 
-The drops of the levels add. In top-14 the top's worst drop on VDD lies over
-the front end (x = 72.5 um, y = 237.2 um), 1.95% against its 2.25% share,
+The drops of the levels add. In release-1.0 the top's worst drop on VDD lies
+over the front end (x = 72.5 um, y = 237.2 um), 1.95% against its 2.25% share,
 and on VSS over bank 2 (1.82%). Adding the worst drop of either partition on
-the same rail, 0.61% on VDD (bank-13) and 0.74% on VSS (front-15), bounds the
-engine at 2.56% on each rail, within its 3%. The front end's worst drop lies
-at the clock buffer of its ``u_match1`` macro, 0.01% inside its share
-(front-15). The top's figure of the engine's power counts each partition by
-its view, so the partitions' own figures above are the measured ones, and
-the top's own logic is the engine's figure less four banks and the front
-end.
+the same rail, 0.61% on VDD in the bank and 0.74% on VSS in the front end,
+bounds the engine at 2.56% on each rail, within its 3%. The front end's worst
+drop lies at the clock buffer of its ``u_match1`` macro, 0.01% inside its share
+(release-1.0). The top's figure of the engine's power counts each partition by
+its view, so the partitions' own figures above are the measured ones, and the
+top's own logic is the engine's figure less four banks and the front end.
 
 6.3 Macro power assumed
 -----------------------
@@ -304,32 +304,32 @@ Total                                 58.0 mW
 The engine has 133 scan chains, each inside one partition or the top and
 inside one clock domain, with at most 300 flip-flops. They are assigned to the
 scan pins as the following table shows. The partition chains are those that
-the scan check traced in the final netlists of bank-13 and front-15, and the
-top's are those that the flow of top-14 stitched. The chains of the final
+the scan check traced in the final netlists of release-1.0, and the top's are
+those that the flow of release-1.0 stitched. The chains of the final
 netlists, flop by flop, and which of them invert, are in "Rionegro-HJE Scan
 Chain Map".
 
-=======  ======  ===========  ===========  =====  =============  ========
+=======  ======  ===========  ===========  =====  =============  ===========
 Bits     Chains  Owner        Clock        Flops  Flops a chain  Run
-=======  ======  ===========  ===========  =====  =============  ========
-23:0     24      ``u_front``  ``clk``      6448   255 to 270     front-15
-47:24    24      ``u_bank0``  ``clk``      5338   209 to 223     bank-13
-71:48    24      ``u_bank1``  ``clk``      5338   209 to 223     bank-13
-95:72    24      ``u_bank2``  ``clk``      5338   209 to 223     bank-13
-119:96   24      ``u_bank3``  ``clk``      5338   209 to 223     bank-13
-131:120  12      top          ``clk``      1994   at most 167    top-14
-132      1       top          ``reg_clk``  80     80             top-14
-=======  ======  ===========  ===========  =====  =============  ========
+=======  ======  ===========  ===========  =====  =============  ===========
+23:0     24      ``u_front``  ``clk``      6448   255 to 270     release-1.0
+47:24    24      ``u_bank0``  ``clk``      5338   209 to 223     release-1.0
+71:48    24      ``u_bank1``  ``clk``      5338   209 to 223     release-1.0
+95:72    24      ``u_bank2``  ``clk``      5338   209 to 223     release-1.0
+119:96   24      ``u_bank3``  ``clk``      5338   209 to 223     release-1.0
+131:120  12      top          ``clk``      1994   at most 167    release-1.0
+132      1       top          ``reg_clk``  80     80             release-1.0
+=======  ======  ===========  ===========  =====  =============  ===========
 
 Shift runs at 100 MHz on both clocks, with ``scan_en`` at 1 and ``test_mode``
-at 1. ``test_mode`` turns on the test enable of every clock gate and passes
-the partition chains to ``scan_out[119:0]``, which the top holds low
-otherwise. Chain 132 shifts on ``reg_clk``, so the tester pulses both clocks.
-One load takes 270 shift cycles, the longest chain (front-15). No chain holds
-a lockup latch. In the functional and BIST modes ``test_mode``, ``scan_en``
-and ``scan_in`` must be 0. The scan shift simulation of top-14 with front-15
-and bank-13 shifted patterns through all 133 chains of their final netlists
-(1,503 shift cycles) and passed.
+at 1. ``test_mode`` turns on the test enable of every clock gate and passes the
+partition chains to ``scan_out[119:0]``, which the top holds low otherwise.
+Chain 132 shifts on ``reg_clk``, so the tester pulses both clocks. One load
+takes 270 shift cycles, the longest chain (release-1.0). No chain holds a
+lockup latch. In the functional and BIST modes ``test_mode``, ``scan_en`` and
+``scan_in`` must be 0. The scan shift simulation of release-1.0 shifted
+patterns through all 133 chains of its final netlists (1,503 shift cycles) and
+passed.
 
 8. BIST
 =======
@@ -348,11 +348,11 @@ follows ("Rionegro-HJE Interface", sections 4 and 6).
    "Rionegro-HJE BIST Macro Map" (bits 7b to 7b + 6 for bank b, bits 28 to 31
    for the front end).
 
-One run took 5,210 ``clk`` cycles in the testbench, from the start write to
-the STATUS read that showed bit 2, against the specification's 40,000 (bench
-figure ``bist_cycles``, all 32 macros good). On the final netlists of top-14,
-front-15 and bank-13 (``make bist-gate``, zero delay, 1.0 ns clock) the same
-pass took 5,198 cycles, all 32 macros good, and with macro 17 made faulty
+One run took 5,210 ``clk`` cycles in the testbench of release-1.0, from the
+start write to the STATUS read that showed bit 2, against the specification's
+40,000 (bench figure ``bist_cycles``, all 32 macros good). On the final
+netlists of release-1.0 (``make bist-gate``, zero delay, 1.0 ns clock) the
+same pass took 5,198 cycles, all 32 macros good, and with macro 17 made faulty
 that macro alone read bad.
 March C- is 10 operations on each of 256 addresses for each of two
 backgrounds, 5,120 cycles, and the bus pipeline, the result drain and the

@@ -43,13 +43,13 @@ The cell counts of the first synthesis and of the current one are given in
 the following table (ORFS synthesis at the slow corner, macros excluded,
 before scan and placement buffers). Section 10.1 gives the final counts.
 
-=============  ========  ======================  ====================================
-Level          Plan      First synthesis         Current (bank-13, front-15, top-14)
-=============  ========  ======================  ====================================
+=============  ========  ======================  ============================
+Level          Plan      First synthesis         Current (release-1.0)
+=============  ========  ======================  ============================
 ``hje_bank``   21,000    25,913 (32 contexts)    22,618 (16 contexts)
 ``hje_front``  19,000    53,843                  43,326 (reorder by compare)
 ``hje_top``    12,000    10,063                  10,196
-=============  ========  ======================  ====================================
+=============  ========  ======================  ============================
 
 The bank at 32 walker contexts was 4,900 cells over its plan, and 16 contexts
 came nearest 21,000, so ``WALKERS`` is 16. The bank then has the same
@@ -58,7 +58,7 @@ probe in eight tuples and a walk takes about ten cycles. The front end's
 reorder unit is larger than planned because it tracks 128 sequence numbers
 against 128 buffer entries, and its planned size is corrected in section 10.1
 to about 39,000 cells without buffers and ties. The routed engine holds
-181,019 cells rather than the 115,000 planned (section 10.1).
+180,952 cells rather than the 115,000 planned (section 10.1, release-1.0).
 Everything seen at the ports and registers,
 including the row formats, is specified in "Rionegro-HJE Interface".
 
@@ -539,41 +539,42 @@ those of the ORFS netlist without macros, as the sign-off size check counts
 them, once in all and once without buffers (``BUF*``) and tie cells
 (``TIEHI``, ``TIELO``). The top's own cells exclude its five partitions.
 Final cells are those of the routed database without fillers and taps
-(``FLOW FINAL``). The runs front-15 and top-14 were placed on the syntheses
-of front-14 and top-11, so their synthesised cells are those of these
-netlists. Sign-off keeps the synthesised counts in ``runs/signoff.csv``, and
-``runs/runs.csv`` holds the final cells of bank-13 and front-15.
+(``FLOW FINAL``). The release run release-1.0 synthesised every level again
+from an empty build folder, and its synthesised counts equal those of the
+earlier netlists. Sign-off keeps the synthesised counts in
+``runs/signoff.csv``, and ``runs/runs.csv`` holds the final cells of every
+level of release-1.0.
 
-=====================  ========  ===========  ==============  ========  ========
+=====================  ========  ===========  ==============  ========  ===========
 Level                  Plan      Synthesised  Without         Final     Run
                                               buffers, ties
-=====================  ========  ===========  ==============  ========  ========
-``hje_bank``           21,000    22,618       19,532          29,898    bank-13
-``hje_front``          19,000    43,326       38,993          47,110    front-15
-``hje_top`` own        12,000    10,196       9,372           14,317    top-14
-Engine, four banks     115,000   143,994      126,493         181,019
-=====================  ========  ===========  ==============  ========  ========
+=====================  ========  ===========  ==============  ========  ===========
+``hje_bank``           21,000    22,618       19,532          29,898    release-1.0
+``hje_front``          19,000    43,326       38,993          47,110    release-1.0
+``hje_top`` own        12,000    10,196       9,372           14,250    release-1.0
+Engine, four banks     115,000   143,994      126,493         180,952   release-1.0
+=====================  ========  ===========  ==============  ========  ===========
 
 The bank first synthesised to 25,913 cells with 32 walker contexts
 (bank-01). ``WALKERS`` was then set to 16, the lowest legal value and the one
 nearest 21,000 cells. At 16 contexts the bank synthesises to 22,618 cells, and
-to 19,532 without buffers and ties (bank-13). That is within 8% of its plan
+to 19,532 without buffers and ties (release-1.0). That is within 8% of its plan
 either way, so the planned size of 21,000 cells stands for the bank at
 ``WALKERS`` = 16. The throughput, latency and walk step are unchanged at 16
 contexts (section 5.3). The final bank holds 7,280 cells more than its
 netlist. Of these, 5,539 are hold buffers, and about 3,900 of them drive
-scan inputs on shift paths (bank-13).
+scan inputs on shift paths (release-1.0).
 
 The front end is twice its plan, and its planned size is corrected here to
 about 39,000 cells. The reorder unit alone synthesises to 26,339 cells
-(front-15), more than the whole planned front end. It keeps state for 128
+(release-1.0), more than the whole planned front end. It keeps state for 128
 sequence numbers, and each of its 128 match-buffer entries carries its
 sequence number and link, so that the rows of a probe are found by compare
 rather than through list heads read by four 128-way ports. That first form
 synthesised to 53,775 cells, with a retirement loop about 1.6 ns deep
 ("Rionegro-HJE Design Review", finding I-1). The retirement logic is also
 pipelined so that the issue decision reads only registers (front-03).
-In front-15 placement removes 4,295 of the 4,326 synthesis buffers and keeps
+In release-1.0 placement removes 4,295 of the 4,326 synthesis buffers and keeps
 the 31 that drive a port. Clock tree, hold and setup repair then add 4,884
 cells between placement and the final database (42,226 to 47,110).
 
@@ -589,15 +590,15 @@ rows (0.27 um) and sites (0.054 um). The planned and measured outlines are
 given in the following table, with the cell area from the flow's
 ``FLOW OUTLINE`` line.
 
-=============  ============  ==========  ===============  =================  ========
+=============  ============  ==========  ===============  =================  ===========
 Block          Cell area     Macro area  Planned outline  Measured outline   Run
-=============  ============  ==========  ===============  =================  ========
-``hje_bank``   3,483.8 um2   6,524.4     about 98 x 180   105.786 x 174.690  bank-13
-``hje_front``  5,994.9 um2   1,030.0     about 100 x 72   134.946 x 96.660   front-15
-``hje_top``    1,465.5 own   partitions  about 216 x 462  231.282 x 475.470  top-14
-=============  ============  ==========  ===============  =================  ========
+=============  ============  ==========  ===============  =================  ===========
+``hje_bank``   3,483.8 um2   6,524.4     about 98 x 180   105.786 x 174.690  release-1.0
+``hje_front``  5,994.9 um2   1,030.0     about 100 x 72   134.946 x 96.660   release-1.0
+``hje_top``    1,465.5 own   partitions  about 216 x 462  231.282 x 475.470  release-1.0
+=============  ============  ==========  ===============  =================  ===========
 
-The bank outline follows from its macros and its cell area (bank-13).
+The bank outline follows from its macros and its cell area (release-1.0).
 
 * Two node macros (16.72 x 84.00 um) stand on each long side, so the core is
   two macros and their 2 um halos high: 2 x 84.00 + 2 x 2.0 + 0.27 = 172.27 um,
@@ -610,7 +611,7 @@ The bank outline follows from its macros and its cell area (bank-13).
 
 The front end fills the west end of the middle strip, and its height is the
 strip's, so it sets the die's height. Its core is held at 350 rows, 94.50 um,
-and its width follows from 56% utilisation (front-15).
+and its width follows from 56% utilisation (release-1.0).
 
 * The core is (5,994.9 + 1,030.0) / 0.56 = 12,544 um2. The width is
   12,544 / 94.50 = 132.75 um, 132.786 um on the site grid, and with the
@@ -625,7 +626,7 @@ The measured cell area of the front end is nearly twice the planned 3,040 um2,
 so its outline is 35 um wider and 25 um taller than planned. The bank's cell
 area is 4% over its plan, and its height is set by the node macros, so it is
 8 um wider and 5 um lower. After routing the bank stands at 60.2% utilisation
-and the front end at 61.4% (bank-13, front-15).
+and the front end at 61.4% (release-1.0).
 
 Inside a bank, two node macros stand on each long side with their pins facing
 the logic column. The head table stands at the south end of the column and the
@@ -642,7 +643,7 @@ The die size follows from the outlines with a 5 um edge on every side of the
 die and channels drawn 9.7 um wide. The channels are drawn 0.3 um under the
 specification's 10 um, because placing a partition on the track grid that it
 shares with the top moves it by up to 0.24 um. The sizes below are those of
-top-14.
+release-1.0.
 
 * Width: 5 + 105.786 + 9.7 + 105.786 + 5 = 231.272 um, which is 231.282 um on
   the site grid.
@@ -653,13 +654,13 @@ top-14.
 * Height: 5 + 174.690 + 9.7 + 96.66 + 9.7 + 174.690 + 5 = 475.44 um, which is
   475.470 um on the row grid.
 
-The die is 109,968 um2 in top-14, 10% over the planned 216 x 462 um
+The die is 109,968 um2 in release-1.0, 10% over the planned 216 x 462 um
 (99,792 um2). The larger front end sets the strip 24.7 um taller than planned
 and the wider banks add 15.6 um to the width, while the lower banks take back
 10.6 um of height and the narrower channels 0.3 um of width and 0.6 um of
 height. The locked limits hold the die to at most 110,100 um2.
 
-The partitions are placed as given in the following table (top-14).
+The partitions are placed as given in the following table (release-1.0).
 
 ===========  ===========  ================  ================
 Instance     Orientation  Lower left, um    Upper right, um
@@ -679,10 +680,10 @@ the east edge and 5.100 um to the north edge.
 The front end reaches 24.3 um east of the die's centre line (x = 115.64 um),
 so the four banks are not at the same distance from the crossbar. The pins of
 the west banks lie at x = 57.9 to 83.6 um, over and under the front end, and
-those of the east banks at x = 147.6 to 173.3 um. In top-14 the crossbar's
-cells spread from x = 62 to 168 um through the channels above and below the
-front end, and timing inside the top closed at the flow's slow and fast
-corners (setup +25.9 ps, hold +10.2 ps).
+those of the east banks at x = 147.6 to 173.3 um. In release-1.0 the
+crossbar's cells spread from x = 62 to 169 um through the channels above and
+below the front end, and the top's sign-off timing closed with setup
++33.0 ps at SS and hold +11.3 ps at FF.
 
 10.3 Pins
 ---------
@@ -691,18 +692,18 @@ The pins measured in the final views and database are given in the following
 table. Pins of a horizontal edge use a vertical layer and pins of a vertical
 edge a horizontal one (M4 and M5 on a 48 nm pitch, M6 and M7 on 64 nm).
 
-=====================  ====  ====================  ============================  ========
+=====================  ====  ====================  ============================  ===========
 Edge                   Pins  Layers                Span                          Run
-=====================  ====  ====================  ============================  ========
-Die west, tuples       260   M6 200, M4 60         y = 215.7 to 266.6 um         top-14
-Die east, results      133   M4                    y = 231.4 to 244.0 um         top-14
-Die south, register,   347   M7                    x = 79.1 to 156.3 um          top-14
+=====================  ====  ====================  ============================  ===========
+Die west, tuples       260   M6 200, M4 60         y = 215.7 to 266.6 um         release-1.0
+Die east, results      133   M4                    y = 231.4 to 244.0 um         release-1.0
+Die south, register,   347   M7                    x = 79.1 to 156.3 um          release-1.0
 test, clocks, scan
-Bank, strip side       269   M5                    25.7 um from the column's     bank-13
+Bank, strip side       269   M5                    25.7 um from the column's     release-1.0
                                                    middle eastwards
-Front end, east        654   M6 370, M4 284        whole edge, 94.5 um           front-15
-Front end, west        260   M6 200, M4 60         y = 26.4 to 77.3 um           front-15
-=====================  ====  ====================  ============================  ========
+Front end, east        654   M6 370, M4 284        whole edge, 94.5 um           release-1.0
+Front end, west        260   M6 200, M4 60         y = 26.4 to 77.3 um           release-1.0
+=====================  ====  ====================  ============================  ===========
 
 Each tuple pin of the die faces the front end's own pin on the same layer and
 track, so the tuple bus crosses the 5 um west edge in straight wires. The bank
@@ -713,10 +714,10 @@ east pins stand four tracks apart, which fills M6 over the whole edge and
 leaves about 200 of the 490 places on M4 free.
 
 On the die's south edge the clock and reset pins stand within 6 um of the
-centre line, where their trees start (top-14). The 75 register-port pins and the 26
-scan pins of the top's own chains (``scan_in`` and ``scan_out`` 120 to 132)
-stand under the lower east bank, at x = 125.6 to 144.0 um, so that their
-nets can run straight north on M7 over that bank to the logic east of the
+centre line, where their trees start (release-1.0). The 75 register-port pins
+and the 26 scan pins of the top's own chains (``scan_in`` and ``scan_out`` 120
+to 132) stand under the lower east bank, at x = 125.6 to 144.0 um, so that
+their nets can run straight north on M7 over that bank to the logic east of the
 front end. The other 242 scan and test pins take x = 79.1 to 156.3 um. South
 pins are kept out of line with the M7 power straps.
 
@@ -748,17 +749,17 @@ M8     horizontal  2.0        4.25         12.5       top, over the whole die
 M9     vertical    2.0        10.5         25.0       top, at the bump pitch
 =====  ==========  =========  ===========  =========  ==========================
 
-In the logic rows the rails are joined to the M5 straps, and M6 crosses
-those. Over a macro the M5 straps are dropped onto its M4 supply bars and
-joined to M6 above. The register files are only 6.1 to 8.4 um wide, so they
-take M5 pairs at 1.2 um, five to seven over each, to avoid carrying the
-macro's current sideways along its M4 bars. In the front end, the rows between
-the two macros of a pair get an extra M5 pair near each end, so that they are
-fed from both sides. A pair within 1 um of a regular one is left out, and
-front-15 has two, at x = 52.80 and 95.29 um. M7 is drawn at 0.64 um, the
-widest that rule M7.W.2 of the deck allows. The via arrays use a cut pitch of
-0.078 um between M6 and M7 and 0.114 um between M8 and M9, so that
-neighbouring arrays keep the deck's V6 and V8 spacing.
+In the logic rows the rails are joined to the M5 straps, and M6 crosses those.
+Over a macro the M5 straps are dropped onto its M4 supply bars and joined to M6
+above. The register files are only 6.1 to 8.4 um wide, so they take M5 pairs at
+1.2 um, five to seven over each, to avoid carrying the macro's current sideways
+along its M4 bars. In the front end, the rows between the two macros of a pair
+get an extra M5 pair near each end, so that they are fed from both sides. A
+pair within 1 um of a regular one is left out, and the front end of release-1.0
+has two, at x = 52.80 and 95.29 um. M7 is drawn at 0.64 um, the widest that
+rule M7.W.2 of the deck allows. The via arrays use a cut pitch of 0.078 um
+between M6 and M7 and 0.114 um between M8 and M9, so that neighbouring arrays
+keep the deck's V6 and V8 spacing.
 
 The top's own rows get the partition grid up to M6, and its M7 straps take
 the partitions' M6 pins through vias only. The top's M5 straps stop at the
@@ -766,9 +767,9 @@ the partitions' M6 pins through vias only. The top's M5 straps stop at the
 0.5 um, so that the M5 VDD straps of the channel above reach the first row's
 VDD rail at y = 287.010 um. With the full halo pdngen placed no via stack on
 that rail, and it was fed only from its ends ("Rionegro-HJE Design Review",
-finding I-15). In top-14 those straps end at y = 286.987 um. The top's
+finding I-15). In release-1.0 those straps end at y = 286.987 um. The top's
 floorplan stops if any rail lies more than 10.8 um (two strap pitches) from
-a strap via, and in top-14 every VDD rail is within 4.422 um and every VSS
+a strap via, and in release-1.0 every VDD rail is within 4.422 um and every VSS
 rail within 4.614 um of one.
 
 11. Power and IR drop
