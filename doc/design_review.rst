@@ -366,4 +366,4 @@ the plan or in its first implementation. They are given in the following table.
        north side, which brings the straps' lower ends to 286.987 um. The top's
        floorplan stops if any rail lies more than 10.8 um from a strap via, and
        the layout-figures check measures the same at every level.
-     - Sign-off ir of top-14; layout-figures and its bad case
+     - Sign-off ir of top-14 and release-1.0; layout-figures and its bad case
