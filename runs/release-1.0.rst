@@ -139,10 +139,81 @@ In the release build folder, after the sign-off runs:
 6. Not checked
 ==============
 
-* The figures of these runs are not in ``runs/signoff.csv``, which holds
-  those of bank-13, front-15 and top-13, since signoff records in a run of
-  its own and a further run of every level was not made. The record check
-  of each release run passed against them.
+* The figures of these runs are not in ``runs/signoff.csv``, since
+  signoff records in a run of its own. When these runs were made, the
+  file held those of bank-13, front-15 and top-13, and the record check of
+  each release run passed against them. Section 7 gives the later run
+  that recorded a rebuild's figures.
 * Timing, power and IR figures rest on the kit's typical-only SRAM views
   and are estimates.
 * The front end's setup margin is +0.67 ps at SS.
+
+7. Rebuild and record
+=====================
+
+A second build, on a different machine, made the record that section 6
+left out. It started from a checkout of commit f0cd339 with ``build/`` a
+link to an empty folder. That commit changes only documents and records
+after 8b847d1, so its flow is the release's. The build ran plain
+``make signoff``, whose default ``--record`` writes the main figures to
+``runs/signoff.csv``, from 10:35 to 13:29 UTC on 2026-12-23. The make
+ended without error:
+
+::
+
+   SIGNOFF PASS hje_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS hje_front: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS hje_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The front end repeated the release to the last figure (47,110 cells, setup
++0.67 ps, hold +6.4 ps, 10.6% SLVT). The bank did not, although its flow,
+thread count and cores were the same. Its timing through placement equals
+bank-13's (``FLOW TIMING placed slow setup WS -2.6 ps TNS -6.5 ps hold WS
+25.9 ps``). Its clock insertion after routing differs from bank-13's by up to 0.8 ps.
+Its ECO placed 25 hold buffers where the release placed 39, and it ended
+with 29,902 cells against 29,898. The top, built on those bank views,
+differs too. This build read, in ``build/make-hje_*.log``:
+
+::
+
+   hje_bank   FLOW CLOCK final  slow  flops   5338 pins  insertion min  241.7 mean  255.2 max  269.7 ps  skew  28.0 ps
+   hje_bank   FLOW ECO 25 hold buffers and 0 resized cells placed and routed, 0 violations
+   hje_bank   FLOW FINAL cells 29902, cell area 4237.2 um2, utilisation 60.2%, SLVT 1.1%
+   hje_front  FLOW FINAL cells 47110, cell area 6668.9 um2, utilisation 61.4%, SLVT 10.6%
+   hje_top    FLOW ECO 154 hold buffers and 0 resized cells placed and routed, 0 violations
+   hje_top    FLOW TIMING final    slow  setup WS     38.0 ps  TNS        0.0 ps  hold WS    14.9 ps
+   hje_top    FLOW TIMING final    fast  setup WS    206.8 ps  TNS        0.0 ps  hold WS     8.2 ps
+   hje_top    FLOW FINAL cells 14226, cell area 2222.2 um2, utilisation 82.2%, SLVT 1.1%
+
+The following table gives the sign-off figures of this build, from each
+level's ``report.json``, against the release's.
+
+===================  =================  =================  =================
+Figure               ``hje_bank``       ``hje_front``      ``hje_top``
+===================  =================  =================  =================
+Setup, SS            +15.6 (+13.7) ps   +0.67 (+0.67) ps   +31.0 (+33.0) ps
+Hold, FF             +6.1 (+6.1) ps     +6.4 (+6.4) ps     +9.0 (+11.3) ps
+IR drop, worst rail  0.69% (0.69%)      0.74% (0.74%)      1.95% (1.95%)
+Power, workload TT   48.44 mW           41.25 mW           240.8 mW
+Final cells          29,902 (29,898)    47,110 (47,110)    14,226 (14,250)
+===================  =================  =================  =================
+
+The project's own checks in the same make all passed, and each bad case
+failed. Their figures:
+
+* scan shift: 133 chains, longest 270;
+* flat timing in func, bist and shift at SS and FF: setup +0.7 ps, hold
+  +6.1 ps;
+* SRAM-pin slack: worst 316.7 ps;
+* layout figures: SLVT 1.09%, 10.61% and 1.15%, channels at most 9.708 um;
+* bist-gate: 5,198 cycles, all 32 macros good, and macro 17 alone bad in
+  the faulty case.
+
+``runs/signoff.csv`` now holds this build's figures. The release's
+databases were not kept, so the two builds' files were not compared byte
+by byte.
+
+A level's results are therefore the same at a fixed thread count within
+one machine, as the repeated front-end builds show, but not always across
+machines. This build repeats the release's verdicts, not all its figures.
+make handoff, budget-use and scan-docs were not run on this build.

@@ -44,3 +44,6 @@ top-14,hje_top,floorplan to GDS on bank-13 and front-15 views; front-end grid no
 release-1.0 bank,hje_bank,synthesis to GDS and views from an empty build folder (commit 8b847d1); signoff --release,29898,105.8 x 174.7,60.2,1.1,13.7,0.0,92.9,6.1,0,0,SIGNOFF PASS (28 checks under --release)
 release-1.0 front,hje_front,synthesis to GDS and views from an empty build folder (commit 8b847d1); ECO in one session; signoff --release,47110,134.9 x 96.7,61.4,10.6,0.67,0.0,105.5,6.4,0,0,SIGNOFF PASS (28 checks under --release); netlist and DEF equal to front-15
 release-1.0 top,hje_top,synthesis to GDS on the release partitions' views; signoff --release,14250,231.3 x 475.5,82.2,1.9,33.0,0.0,204.4,11.3,0,0,SIGNOFF PASS (30 checks under --release); IR 1.95% VDD and 1.82% VSS; flat timing +0.7/+6.1 ps
+record-1 bank,hje_bank,synthesis to GDS from an empty build folder on another machine (commit f0cd339); signoff --record,29902,105.8 x 174.7,60.2,1.1,15.6,0.0,105.9,6.1,0,0,SIGNOFF PASS (27 checks); figures recorded in runs/signoff.csv
+record-1 front,hje_front,synthesis to GDS from an empty build folder on another machine (commit f0cd339); signoff --record,47110,134.9 x 96.7,61.4,10.6,0.67,0.0,105.5,6.4,0,0,SIGNOFF PASS (27 checks); figures equal to release-1.0
+record-1 top,hje_top,synthesis to GDS on record-1's partition views; signoff --record,14226,231.3 x 475.5,82.2,1.1,31.0,0.0,206.8,9.0,0,0,SIGNOFF PASS (29 checks); IR 1.95%; own checks all pass

@@ -3,18 +3,18 @@ hje_bank,bench_bist_cycles,5210
 hje_bank,bench_probe_latency_cycles,16
 hje_bank,bench_tuples_per_cycle,1
 hje_bank,bench_walk_step_cycles,3
-hje_bank,cell_area_um2,4236.45
+hje_bank,cell_area_um2,4237.15
 hje_bank,core_area_um2,17878.6
 hje_bank,die_area_um2,18479.8
 hje_bank,excepted_endpoints,0
 hje_bank,exceptions,5
-hje_bank,hold_slack_ns,0.006008
+hje_bank,hold_slack_ns,0.006067
 hje_bank,period_ns,1
-hje_bank,power_mw,48.432
-hje_bank,setup_slack_ns,0.014258
+hje_bank,power_mw,48.439
+hje_bank,setup_slack_ns,0.015602
 hje_bank,synth_cells,22618
 hje_bank,timed_endpoints,34393
-hje_bank,wire_length_um,224899
+hje_bank,wire_length_um,224662
 hje_front,bench_bist_cycles,5210
 hje_front,bench_probe_latency_cycles,16
 hje_front,bench_tuples_per_cycle,1
@@ -35,16 +35,16 @@ hje_top,bench_bist_cycles,5210
 hje_top,bench_probe_latency_cycles,16
 hje_top,bench_tuples_per_cycle,1
 hje_top,bench_walk_step_cycles,3
-hje_top,cell_area_um2,2241.31
+hje_top,cell_area_um2,2222.18
 hje_top,core_area_um2,108446
 hje_top,die_area_um2,109968
 hje_top,excepted_endpoints,438
 hje_top,exceptions,9
-hje_top,hold_slack_ns,0.009875
+hje_top,hold_slack_ns,0.008961
 hje_top,max_delays_ns,1
 hje_top,period_ns,1
-hje_top,power_mw,240.79
-hje_top,setup_slack_ns,0.032491
+hje_top,power_mw,240.801
+hje_top,setup_slack_ns,0.031047
 hje_top,synth_cells,10196
 hje_top,timed_endpoints,16611
-hje_top,wire_length_um,299933
+hje_top,wire_length_um,297119

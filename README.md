@@ -102,9 +102,15 @@ Open:
   change an output that no test within the interface reaches. The bench
   case that now catches top mutant 94 depends on a three-cycle window of
   the present pipeline.
-- `runs/signoff.csv` holds the figures of bank-13, front-15 and top-13,
-  not the release's, since signoff records only in a run of its own; each
-  release run's record check passed against them.
+- The release is not repeated to the last figure on another machine. A
+  second build from an empty folder (record-1, commit f0cd339, same flow)
+  gave SIGNOFF PASS at every level, and all own checks passed. The front
+  end came out equal to the release. The bank differed after
+  placement (29,902 cells against 29,898; setup +15.6 ps, hold +6.1 ps).
+  The top, built on those bank views, differed too (14,226 cells; setup
+  +31.0 ps, hold +9.0 ps). `runs/signoff.csv` holds record-1's figures,
+  since signoff records only in a run of its own (`runs/release-1.0.rst`,
+  section 7).
 - The engine holds 180,952 cells against the 115,000 planned
   (specification section 10.1).
 
@@ -157,8 +163,9 @@ Other targets are given in the following table.
 
 Each own check has a target with the suffix `-bad` that breaks a copy of its
 input and passes only when the check then fails. Stages rerun when the
-content of their inputs changes, and a level's results repeat exactly at a
-fixed thread count. `build/` may be a link to a cache folder.
+content of their inputs changes. On one machine, a level's results repeat
+exactly at a fixed thread count. Across machines, the bank and the top did
+not (record-1). `build/` may be a link to a cache folder.
 
 ## Tools
 
