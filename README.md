@@ -91,7 +91,8 @@ Closed:
 - the top's IR drop (finding I-15), lvs (finding I-13) and slew (finding
   I-14), flat timing of the engine in every mode at both corners (finding
   I-11), and the front end's ECO in one session (RSZ-0074 retry);
-- CI, which passed in 10 min 38 s on a clean clone with an empty HOME.
+- CI, which passed in 11 min 25 s on a clean clone of acd4c03 with an
+  empty HOME.
 
 Open:
 
@@ -134,10 +135,9 @@ The test command, which CI runs through `.ci/run`, is:
 It runs `signoff run --only lock,design,bench,mutants` on every level, the
 bank's flow through global placement with the floorplan and scan check, and
 `signoff run --early` on the placed bank and on the synthesised front end and
-top, then the four-state reset simulation. On a clean clone of commit e299e70
-with an empty HOME, `.ci/run` passed in 10 min 38 s on an otherwise idle
-machine; later commits change only the README, the documents and the
-records in `runs/`.
+top, then the four-state reset simulation. On a clean clone of commit acd4c03
+with an empty HOME, `.ci/run` passed in 11 min 25 s on an otherwise idle
+machine. Later commits change only the README.
 
 Other targets are given in the following table.
 
