@@ -216,4 +216,8 @@ by byte.
 A level's results are therefore the same at a fixed thread count within
 one machine, as the repeated front-end builds show, but not always across
 machines. This build repeats the release's verdicts, not all its figures.
-make handoff, budget-use and scan-docs were not run on this build.
+After the make, ``make handoff`` wrote the views of every level on this
+build in 11 min 28 s. ``make budget-use`` passed, with every port group
+met and the worst at 112.5 ps (``BUDGET PASS 49 groups split``). Its
+document was not committed: ``doc/budget_use.rst`` stays on the release.
+scan-docs was not run on this build.
