@@ -137,7 +137,7 @@ bank's flow through global placement with the floorplan and scan check, and
 `signoff run --early` on the placed bank and on the synthesised front end and
 top, then the four-state reset simulation. On a clean clone of commit acd4c03
 with an empty HOME, `.ci/run` passed in 11 min 25 s on an otherwise idle
-machine. Later commits change only the README.
+machine. Later commits change only the README and the release record.
 
 Other targets are given in the following table.
 
