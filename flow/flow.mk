@@ -250,3 +250,28 @@ check-floorplan-bad: build/hje_bank/3_gplace.odb
 	    || { echo "check missed the broken $$rule rule"; exit 1; }; done
 
 flow-ci: gplace-bank check-floorplan-bank check-floorplan-bad
+
+# ------------------------------------------------------------------------------
+# Hold readings
+# ------------------------------------------------------------------------------
+# Measurements behind the hold margins and the scan order (runs/hold-1.rst):
+# the census of a level's hold buffers by stage and endpoint class, and the
+# hold slack of every endpoint at four stages' parasitics, compared in turn
+# by scripts/hold_delta.py. They read the level's stage databases and do not
+# change them.
+.PHONY: hold-census-hje_bank hold-census-hje_front hold-gap-hje_bank hold-gap-hje_front
+
+hold-census-%: build/%/6_final.odb
+	$(call flow_openroad,$*,flow/scripts/hold_census.tcl,$*.census)
+	@cat build/$*/reports/hold_census.txt
+
+HOLD_GAP_STATES := tree grt routed extract
+
+hold-gap-%: build/%/6_final.odb
+	@for state in $(HOLD_GAP_STATES); do \
+	  $(MAKE) --no-print-directory hold-gap-state-$* GAP_STATE=$$state || exit 1; done
+	python3 scripts/hold_delta.py build/$*/reports/hold_gap_tree.csv build/$*/reports/hold_gap_grt.csv
+	python3 scripts/hold_delta.py build/$*/reports/hold_gap_routed.csv build/$*/reports/hold_gap_extract.csv
+
+hold-gap-state-%:
+	$(call flow_openroad,$*,flow/scripts/hold_gap.tcl,$*.gap_$(GAP_STATE),GAP_STATE=$(GAP_STATE))

@@ -186,3 +186,29 @@ budget-use-bad:
 	  || { echo "missed the pin group that the design lacks"; exit 1; }
 	@grep -q '^TIMING RESULT FAIL' $(BUDGET_OUT)/bad/func.log || { echo "passed without the group's pins"; exit 1; }
 	@echo "budget-use-bad: the missing pin group failed the run, as it must"
+
+# ----------------------------------------------------------------------------
+# Flat hold against each partition alone
+# ----------------------------------------------------------------------------
+# Hold slack of every register and macro input at FF in func and shift, for
+# each partition alone and for the top with its partitions, and the change
+# from the one to the other for every partition copy (runs/hold-1.rst). A
+# reading, not a check: it tells where flat timing needs hold margin.
+HOLD_COMPARE_OUT := $(TIMING_BUILD)/hold_compare
+HOLD_COMPARE_MODES := func shift
+
+.PHONY: hold-compare
+hold-compare:
+	@status=0; for mode in $(HOLD_COMPARE_MODES); do \
+	  $(call timing_sta,scripts/hold_compare.tcl,hje_bank,,$$mode,fast,$(HOLD_COMPARE_OUT)/hje_bank,$(HOLD_COMPARE_OUT)/hje_bank_$$mode.log) \
+	    || { tail -3 $(HOLD_COMPARE_OUT)/hje_bank_$$mode.log; status=1; }; \
+	  $(call timing_sta,scripts/hold_compare.tcl,hje_front,,$$mode,fast,$(HOLD_COMPARE_OUT)/hje_front,$(HOLD_COMPARE_OUT)/hje_front_$$mode.log) \
+	    || { tail -3 $(HOLD_COMPARE_OUT)/hje_front_$$mode.log; status=1; }; \
+	  $(call timing_sta,scripts/hold_compare.tcl,hje_top,$(TIMING_TOP_BLOCKS),$$mode,fast,$(HOLD_COMPARE_OUT)/hje_top,$(HOLD_COMPARE_OUT)/hje_top_$$mode.log) \
+	    || { tail -3 $(HOLD_COMPARE_OUT)/hje_top_$$mode.log; status=1; }; \
+	  for copy in $(TIMING_TOP_BLOCKS); do \
+	    echo "== $$mode: $${copy%%:*} flat against $${copy##*:} alone"; \
+	    python3 scripts/hold_delta.py $(HOLD_COMPARE_OUT)/$${copy##*:}/hold_$${mode}_fast.csv \
+	      $(HOLD_COMPARE_OUT)/hje_top/hold_$${mode}_fast.csv --prefix $${copy%%:*}/ || status=1; \
+	  done; \
+	done; exit $$status
