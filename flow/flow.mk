@@ -104,13 +104,13 @@ build/$(1)/3_place.odb: build/$(1)/stamps/place
 	$$(call flow_openroad,$(1),flow/scripts/place.tcl,$(1).place)
 
 build/$(1)/stamps/cts: build/$(1)/3_place.odb FORCE
-	$$(call flow_stamp,$$< $$(FLOW_SCRIPTS) flow/scripts/cts.tcl flow/scripts/scan_restitch.tcl flow/scripts/clock_report.tcl $$($(1)_SDC) $$(call flow_sdc,$(1)))
+	$$(call flow_stamp,$$< $$(FLOW_SCRIPTS) flow/scripts/cts.tcl flow/scripts/scan_restitch.tcl flow/scripts/port_hold.tcl flow/scripts/clock_report.tcl $$($(1)_SDC) $$(call flow_sdc,$(1)))
 
 build/$(1)/4_cts.odb: build/$(1)/stamps/cts
 	$$(call flow_openroad,$(1),flow/scripts/cts.tcl,$(1).cts)
 
 build/$(1)/stamps/grt: build/$(1)/4_cts.odb FORCE
-	$$(call flow_stamp,$$< $$(FLOW_SCRIPTS) flow/scripts/global_route.tcl $$($(1)_SDC) $$(call flow_sdc,$(1)))
+	$$(call flow_stamp,$$< $$(FLOW_SCRIPTS) flow/scripts/global_route.tcl flow/scripts/port_hold.tcl $$($(1)_SDC) $$(call flow_sdc,$(1)))
 
 build/$(1)/5_1_grt.odb: build/$(1)/stamps/grt
 	$$(call flow_openroad,$(1),flow/scripts/global_route.tcl,$(1).grt)
@@ -122,13 +122,13 @@ build/$(1)/5_2_route.odb: build/$(1)/stamps/route
 	$$(call flow_openroad,$(1),flow/scripts/detail_route.tcl,$(1).route)
 
 build/$(1)/stamps/eco: build/$(1)/5_2_route.odb FORCE
-	$$(call flow_stamp,$$< $$(FLOW_SCRIPTS) flow/scripts/eco.tcl flow/scripts/eco_procs.tcl flow/scripts/eco_swap.tcl flow/scripts/eco_retime.tcl flow/scripts/eco_repair.tcl $$($(1)_SDC) $$(call flow_sdc,$(1)))
+	$$(call flow_stamp,$$< $$(FLOW_SCRIPTS) flow/scripts/eco.tcl flow/scripts/eco_procs.tcl flow/scripts/eco_swap.tcl flow/scripts/eco_retime.tcl flow/scripts/eco_repair.tcl flow/scripts/port_hold.tcl $$($(1)_SDC) $$(call flow_sdc,$(1)))
 
 build/$(1)/5_3_eco.odb: build/$(1)/stamps/eco
 	$$(call flow_openroad,$(1),flow/scripts/eco.tcl,$(1).eco)
 
 build/$(1)/stamps/close: build/$(1)/5_3_eco.odb FORCE
-	$$(call flow_stamp,$$< $$(FLOW_SCRIPTS) flow/scripts/eco_close.tcl flow/scripts/eco_procs.tcl flow/scripts/eco_retime.tcl flow/scripts/eco_repair.tcl $$($(1)_SDC) $$(call flow_sdc,$(1)))
+	$$(call flow_stamp,$$< $$(FLOW_SCRIPTS) flow/scripts/eco_close.tcl flow/scripts/eco_procs.tcl flow/scripts/eco_retime.tcl flow/scripts/eco_repair.tcl flow/scripts/port_hold.tcl $$($(1)_SDC) $$(call flow_sdc,$(1)))
 
 build/$(1)/5_4_close.odb: build/$(1)/stamps/close
 	$$(call flow_openroad,$(1),flow/scripts/eco_close.tcl,$(1).close)
@@ -257,21 +257,22 @@ flow-ci: gplace-bank check-floorplan-bank check-floorplan-bad
 # Measurements behind the hold margins and the scan order (runs/hold-1.rst):
 # the census of a level's hold buffers by stage and endpoint class, and the
 # hold slack of every endpoint at four stages' parasitics, compared in turn
-# by scripts/hold_delta.py. They read the level's stage databases and do not
-# change them.
+# by scripts/hold_delta.py. They read the level's stage databases as they
+# stand, without building or changing them, and stop if one is missing.
 .PHONY: hold-census-hje_bank hold-census-hje_front hold-gap-hje_bank hold-gap-hje_front
+.PHONY: hold-gap-state-hje_bank hold-gap-state-hje_front
 
-hold-census-%: build/%/6_final.odb
+hold-census-hje_bank hold-census-hje_front: hold-census-%:
 	$(call flow_openroad,$*,flow/scripts/hold_census.tcl,$*.census)
 	@cat build/$*/reports/hold_census.txt
 
 HOLD_GAP_STATES := tree grt routed extract
 
-hold-gap-%: build/%/6_final.odb
+hold-gap-hje_bank hold-gap-hje_front: hold-gap-%:
 	@for state in $(HOLD_GAP_STATES); do \
 	  $(MAKE) --no-print-directory hold-gap-state-$* GAP_STATE=$$state || exit 1; done
 	python3 scripts/hold_delta.py build/$*/reports/hold_gap_tree.csv build/$*/reports/hold_gap_grt.csv
 	python3 scripts/hold_delta.py build/$*/reports/hold_gap_routed.csv build/$*/reports/hold_gap_extract.csv
 
-hold-gap-state-%:
+hold-gap-state-hje_bank hold-gap-state-hje_front: hold-gap-state-%:
 	$(call flow_openroad,$*,flow/scripts/hold_gap.tcl,$*.gap_$(GAP_STATE),GAP_STATE=$(GAP_STATE))

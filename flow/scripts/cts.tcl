@@ -60,11 +60,23 @@ clock_tree_synthesis \
 # ------------------------------------------------------------------------------
 # Macro clock leaves
 # ------------------------------------------------------------------------------
-# Each macro gets a buffer of its own, fed from the net that feeds the
-# nearest ungated leaf, so that it sits at the leaves' depth. A macro clock
-# pin is 25 fF, about twice a flop cluster's load, so its buffer is twice the
-# leaf's drive. The walk below starts at the port net and follows buffers
-# only, so leaves behind the request queue's clock gates are never chosen.
+# Each macro gets a buffer of its own, fed two levels above the nearest
+# ungated leaf: from the net that drives the buffer which drives that
+# leaf's parent. A macro clock pin is 25 fF, about twice a flop cluster's
+# load, so its buffer is twice the leaf's drive. The walk below starts at
+# the port net and follows buffers only, so leaves behind the request
+# queue's clock gates are never chosen.
+#
+# The macros' inputs need 50 ps of hold (the kit's view) besides the 10 ps
+# of uncertainty, and their setup slack is over 650 ps (SRAM-pin slack of
+# release 1.0). Fed beside the leaves, as up to release 1.0, the macro
+# clock arrived at FF 13 to 17 ps after the collar flops' once derated, and
+# the bank's macro inputs took about 1,570 hold buffers, 935 of them at
+# placement (runs/hold-1.rst). Two levels up, each about 15 ps at FF, the
+# macros are clocked about 30 ps before the flops that feed them. Their
+# read data (218 ps clock-to-output) then leaves 30 ps earlier too, which
+# the read paths' setup gains.
+set macro_feed_levels 2
 set leaves {}
 set nets [list $clock_net]
 while {[llength $nets] > 0} {
@@ -124,19 +136,34 @@ foreach inst [macro_instances] {
     }
   }
 
+  # Up the tree from the leaf's input net, through buffers only
+  set feed [[$nearest findITerm A] getNet]
+  for {set level 0} {$level < $macro_feed_levels} {incr level} {
+    set parent {}
+    foreach iterm [$feed getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set parent [$iterm getInst]
+      }
+    }
+    if {$parent eq {} || [[$parent findITerm A] getNet] eq $clock_net} {
+      break
+    }
+    set feed [[$parent findITerm A] getNet]
+  }
+
   set name [string map {/ _} [$inst getName]]
   set buffer [odb::dbInst_create [block] $macro_buffer clkbuf_macro_$name]
   set net [odb::dbNet_create [block] clknet_macro_$name]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   foreach iterm $pins {
     $iterm connect $net
   }
   $buffer setLocation $x $pin_y
   $buffer setPlacementStatus PLACED
-  puts [format "FLOW CTS %-16s clocked by %s, fed beside %s (%.1f um away)" \
-    [$inst getName] [$buffer getName] [$nearest getName] [microns $best_distance]]
+  puts [format "FLOW CTS %-16s clocked by %s from %s, %d levels above %s (%.1f um away)" \
+    [$inst getName] [$buffer getName] [$feed getName] $level [$nearest getName] [microns $best_distance]]
 }
 
 # ------------------------------------------------------------------------------
@@ -177,14 +204,12 @@ detailed_placement
 check_placement -verbose
 
 # ------------------------------------------------------------------------------
-# Scan chains by clock leaf
+# Scan chains in clock-tree order
 # ------------------------------------------------------------------------------
-# The front end's chains are ordered by leaf before hold repair (see the
-# script). The bank keeps its chains as stitched, since its sign-off passes.
-if {$design eq "hje_front"} {
-  source $::env(FLOW_DIR)/scripts/scan_restitch.tcl
-  detailed_placement
-}
+# Every partition's chains are ordered along the tree before hold repair
+# (see the script).
+source $::env(FLOW_DIR)/scripts/scan_restitch.tcl
+detailed_placement
 
 # ------------------------------------------------------------------------------
 # Constraints on the built tree
@@ -196,17 +221,27 @@ read_constraints
 free_test_controls
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source $::env(FLOW_DIR)/scripts/port_hold.tcl
 report_corner_timing tree
 report_clock_tree tree
 
 # ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
-# Setup gets a margin for legalisation and routing. Hold gets 6 ps, because
-# flat timing of the engine reads hold inside a bank 4 to 6 ps worse than the
-# bank alone.
+# Setup gets a margin for legalisation and routing. Hold is repaired here
+# without margin, only where it already fails: the global-route stage
+# repairs to its own margin on better parasitics. In the bank of record-1,
+# hold slack moved from this stage's estimate to the global route's by
+# +0.7 ps on average, -1.5 ps at the 5th percentile and -3.9 ps at the
+# 1st, over the 6,873 endpoints within 30 ps (flow/scripts/hold_gap.tcl,
+# runs/hold-1.rst), so a margin here only adds buffers that the next
+# stage would not ask for. The 6 ps kept here up to release 1.0 stood for
+# flat timing, which no longer reads a bank's hold worse than the bank
+# alone: 0.1 ps at most over every register and macro input of the four
+# banks in func and shift at FF (scripts/hold_compare.tcl on record-1,
+# runs/hold-1.rst).
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 6
+repair_timing -hold -hold_margin 0
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

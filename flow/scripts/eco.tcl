@@ -23,6 +23,7 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build/5_3_eco.spef
 }
 report_corner_timing routed
+source $::env(FLOW_DIR)/scripts/port_hold.tcl
 puts "FLOW ECO slew misses [sta::max_slew_violation_count],\
  capacitance misses [sta::max_capacitance_violation_count]"
 report_check_types -max_slew -max_capacitance -violators > $build/reports/5_3_electrical.rpt

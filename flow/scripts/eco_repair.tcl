@@ -53,6 +53,7 @@ lassign [netlist_snapshot] nets_before cells_before
 
 global_route -start_incremental
 estimate_parasitics -global_routing
+source $::env(FLOW_DIR)/scripts/port_hold.tcl
 report_corner_timing eco_grt
 
 # The margin covers the extracted timing's own misses that the estimate

@@ -62,6 +62,7 @@ foreach corner {slow fast} {
   read_spef -corner $corner $spef_name
 }
 file delete $spef_name
+source $::env(FLOW_DIR)/scripts/port_hold.tcl
 report_corner_timing "retime$round"
 
 # ------------------------------------------------------------------------------

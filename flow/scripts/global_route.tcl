@@ -86,8 +86,19 @@ for {set round 1} {$round <= 3} {incr round} {
 
 # Extraction after detailed routing read 22 ps more setup delay and 8 ps less
 # hold slack than the global route estimate, mostly on the long wires from
-# boundary flops to the south pins. The margins below cover that gap, and
-# hold keeps 6 ps more for flat timing of the engine.
+# boundary flops to the south pins. The setup margin covers that gap.
+#
+# The hold margin is the ECO's own 6 ps (see eco.tcl) plus the gap. In the
+# bank of record-1 extraction read hold, against a global route of the same
+# database, 0.7 ps worse on average at scan inputs (5th percentile 3.5 ps),
+# 2.8 ps at macro inputs (5.5 ps) and 4.9 ps at functional D pins (12.7 ps,
+# the request queue's), over the 7,351 endpoints within 30 ps
+# (flow/scripts/hold_gap.tcl, runs/hold-1.rst). The partitions take 6 ps
+# for the gap, which covers 95% of the scan and macro inputs; the rest is
+# left to the ECO on the extracted database. Flat timing needs nothing on
+# top (see cts.tcl). The top keeps the 14 ps that it was built with, since
+# its gap has not been measured.
+set hold_margin [expr {$design eq "hje_top" ? 14 : 12}]
 estimate_parasitics -global_routing
 # The front end's 2,751 endpoints inside the margin kept this repair busy
 # for over an hour without finishing a pass, even with a budget of 400 moves
@@ -96,7 +107,8 @@ estimate_parasitics -global_routing
 if {$design ne "hje_front"} {
   repair_timing -setup -setup_margin 25 -repair_tns 100
 }
-repair_timing -hold -hold_margin 14 -verbose
+source $::env(FLOW_DIR)/scripts/port_hold.tcl
+repair_timing -hold -hold_margin $hold_margin -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -134,10 +134,14 @@ report_corner_timing legal
 # ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
-# Hold is repaired 5 ps past zero because flat timing of the whole engine
-# reads hold inside a partition a few ps worse than the partition alone.
+# Hold is not repaired here. The clocks are still ideal, so the check sees
+# neither the tree's skew nor the derates on the parts of two clock paths
+# that the tree does not share: in the bank of record-1 this stage's 936
+# hold buffers all served macro inputs (flow/scripts/hold_census.tcl,
+# runs/hold-1.rst), whose clocks the tree stage now sets earlier, while
+# the shift paths that then failed by up to 32 ps read clean here. Hold is
+# repaired from the tree stage on.
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

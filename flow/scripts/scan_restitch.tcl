@@ -4,19 +4,35 @@
 # ==============================================================================
 # Sourced by cts.tcl after the tree and before timing repair. The chains
 # were stitched by location at global placement, before the tree existed,
-# so neighbours along a chain often hang on different leaf buffers, and
-# the leaves' skew (up to 37 ps at FF in front-07) then breaks hold on the
-# short shift path from one flop's QN to the next one's SI. In front-07,
-# 1,242 of the 1,851 hold-buffer strings that the tree stage inserted
-# ended on an SI pin.
+# so neighbours along a chain often hang on different leaf buffers. The
+# hold check of a shift path from one flop's QN to the next one's SI takes
+# the capturing clock late and the launching one early (the SDC's 5% on
+# each side), and gives back only the part of the two clock paths that they
+# share. In the bank of record-1, whose chains ran by location, the 2,909
+# shift paths between flops of different leaves read 11.7 ps of such skew
+# on average and up to 31.9 ps, and 2,539 of them took 3,558 hold buffers;
+# the 2,405 paths within one leaf read 0.3 ps at most 5.6, and 318 took one
+# buffer each (flow/scripts/hold_census.tcl, runs/hold-1.rst). In the
+# front end's front-07, 1,242 of the 1,851 hold-buffer strings that the
+# tree stage inserted ended on an SI pin.
 #
-# Here every chain keeps its flops, but they are ordered by the net on
-# their clock pin: the flops of one leaf follow each other, leaves are
-# taken in order of their mean x along the chain's band, and the flops of a
-# leaf in order of x, and the chain then ends on the flop nearest its scan
-# output. Buffers that served only the old shift path are removed. The
-# chains are traced again afterwards, and the flow stops if any flop was
-# lost or doubled.
+# Here the flops are taken in the order of the clock tree: a walk from the
+# clock port through the tree's buffers and clock gates, each net's child
+# subtrees first, in order of x, and then the flops on the net, in order of
+# x. Consecutive flops then share a leaf, or hang on leaves whose paths part
+# as late in the tree as the tree allows, and a walk that enters a gated
+# subtree leaves it towards the earlier leaf that feeds the gate, which
+# gains hold rather than losing it. Every chain keeps its length. Each
+# chain first takes the flop nearest its scan output, from whichever chain
+# holds it, as its last flop; the chains are then ordered by where their
+# last flops stand in the walk, and take the rest of the walk in turn, each
+# as many flops as it held before. Buffers that served only the old shift
+# paths are removed. The chains are traced again afterwards, and the flow
+# stops if any flop was lost or doubled or a chain changed its length.
+#
+# Flops, leaves, clock cells and chains are all found by query (scan flops
+# by their SI pin, chains from the scan_in and scan_out ports, the clock
+# port from the constraints), so the script serves any partition.
 
 proc restitch_is_flop {inst} {
   return [string match SDFH* [[$inst getMaster] getName]]
@@ -88,7 +104,8 @@ proc restitch_trace {} {
   return [lsort -integer -index 0 $chains]
 }
 
-# The first buffer of the path from a flop's QN to its scan output. Every
+# The input pins of the buffers on the path from a flop's QN to its scan
+# output, from the first to the one that drives the port. Every
 # net after it must serve that path alone: in front-09 a repair buffer that
 # drove functional loads as well as the tail was taken for the tail, moved
 # to the new last flop, and took those loads with it (equiv: one register's
@@ -109,9 +126,10 @@ proc restitch_tail_buffer {flop index} {
           continue
         }
         lappend further $out
+        set path [list $iterm]
         for {set depth 0} {$depth < 12} {incr depth} {
           if {$out eq $target} {
-            return $iterm
+            return $path
           }
           set loads {}
           foreach load [$out getITerms] {
@@ -123,6 +141,7 @@ proc restitch_tail_buffer {flop index} {
               || ![restitch_is_buffer [[lindex $loads 0] getInst]]} {
             break
           }
+          lappend path [lindex $loads 0]
           set out [[[[lindex $loads 0] getInst] findITerm Y] getNet]
         }
       }
@@ -132,31 +151,84 @@ proc restitch_tail_buffer {flop index} {
   return {}
 }
 
-# Orders the flops of one chain by leaf: leaves by their mean x, the flops
-# of a leaf by x.
-proc restitch_order {flops} {
-  set groups [dict create]
-  foreach flop $flops {
-    set clock [[$flop findITerm CLK] getNet]
-    lassign [$flop getLocation] x y
-    dict lappend groups [$clock getName] [list $flop $x]
+# The clock cell that a clock pin feeds, and its output net: a buffer
+# (output Y) or a clock gate (output GCLK). {} for any other sink.
+proc restitch_clock_child {iterm} {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {[restitch_is_buffer $inst]} {
+    set output [$inst findITerm Y]
+  } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+    set output [$inst findITerm GCLK]
+  } else {
+    return {}
+  }
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return {}
+  }
+  return [list $inst [$output getNet]]
+}
+
+# Scan flops in the order of the clock tree, from the nets of the clock
+# ports that the constraints name.
+proc restitch_tree_order {} {
+  set roots {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [[block] findBTerm [get_full_name $source]]
+      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        flow_error "clock [get_name $clock]: source [get_full_name $source] is not a port of the block"
+      }
+      lappend roots [$bterm getNet]
+    }
+  }
+  if {[llength $roots] == 0} {
+    flow_error "no clock port found to order the scan chains by"
   }
   set order {}
-  dict for {clock members} $groups {
-    set sum 0
-    foreach member $members {
-      incr sum [lindex $member 1]
+  set seen [dict create]
+  set stack [lreverse $roots]
+  while {[llength $stack] > 0} {
+    set item [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    # A flop pushed by its net's walk is taken in turn
+    if {[llength $item] == 2 && [lindex $item 0] eq "flop"} {
+      lappend order [lindex $item 1]
+      continue
     }
-    lappend order [list [expr {double($sum) / [llength $members]}] \
-      [lsort -integer -index 1 $members]]
-  }
-  set ordered {}
-  foreach group [lsort -real -index 0 $order] {
-    foreach member [lindex $group 1] {
-      lappend ordered [lindex $member 0]
+    set net $item
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set children {}
+    set flops {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[restitch_is_flop $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lassign [$inst getLocation] x y
+        lappend flops [list $inst $x]
+        continue
+      }
+      set child [restitch_clock_child $iterm]
+      if {$child ne {}} {
+        lassign [[lindex $child 0] getLocation] x y
+        lappend children [list [lindex $child 1] $x]
+      }
+    }
+    # Pushed in reverse, so that the subtrees come off the stack first, in
+    # order of x, and the net's own flops after them, in order of x.
+    foreach flop [lreverse [lsort -integer -index 1 $flops]] {
+      lappend stack [list flop [lindex $flop 0]]
+    }
+    foreach child [lreverse [lsort -integer -index 1 $children]] {
+      lappend stack [lindex $child 0]
     }
   }
-  return $ordered
+  return $order
 }
 
 proc restitch_chains {} {
@@ -237,15 +309,74 @@ proc restitch_chains {} {
       }
     }
   }
-  dict for {index tail} $tails {
+  # Each chain's tail now starts at the buffer that drives its port, which
+  # stands at the pin. The repeaters between the old last flop and that
+  # buffer served the tail alone and are removed: left in place, they took
+  # the new last flop's signal back to where the old one stood and on to
+  # the pin again, and the bank's scan outputs missed their output budget
+  # by up to 39 ps (bank-14's first tree stage).
+  set tail_removed 0
+  dict for {index path} $tails {
+    foreach iterm [lrange $path 0 end-1] {
+      set inst [$iterm getInst]
+      set net [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr tail_removed
+    }
+    set tail [lindex $path end]
     $tail disconnect
+    dict set tails $index $tail
+  }
+
+  # The rest of the flops in the order of the clock tree. The chains take
+  # them in the order in which their last flops stand in the walk, so that
+  # each chain's run ends near its last flop.
+  set lengths [dict create]
+  set in_chain [dict create]
+  foreach chain $chains {
+    lassign $chain index head flops
+    dict set lengths $index [llength $flops]
+    foreach flop $flops {
+      dict set in_chain [$flop getName] 1
+    }
+  }
+  set walk {}
+  set position [dict create]
+  foreach flop [restitch_tree_order] {
+    set name [$flop getName]
+    if {[dict exists $in_chain $name] && ![dict exists $position $name]} {
+      dict set position $name [llength $walk]
+      lappend walk $flop
+    }
+  }
+  if {[llength $walk] != [dict size $in_chain]} {
+    flow_error "the clock tree reaches [llength $walk] of the [dict size $in_chain] chained flops"
+  }
+  set rest {}
+  foreach flop $walk {
+    if {![dict exists $taken [$flop getName]]} {
+      lappend rest $flop
+    }
+  }
+  set chain_order {}
+  dict for {index flop} $ends {
+    lappend chain_order [list $index [dict get $position [$flop getName]]]
+  }
+  set next 0
+  set runs [dict create]
+  foreach entry [lsort -integer -index 1 $chain_order] {
+    set index [lindex $entry 0]
+    set count [expr {[dict get $lengths $index] - 1}]
+    dict set runs $index [lrange $rest $next [expr {$next + $count - 1}]]
+    incr next $count
   }
 
   # New shift paths
   set longest 0
   foreach chain $chains {
     set index [lindex $chain 0]
-    set ordered [restitch_order [dict get $members $index]]
+    set ordered [dict get $runs $index]
     lappend ordered [dict get $ends $index]
     set longest [expr {max($longest, [llength $ordered])}]
     set previous [dict get $chain_heads $index]
@@ -269,13 +400,16 @@ proc restitch_chains {} {
     if {[restitch_tail_buffer [lindex $flops end] $index] eq {}} {
       flow_error "scan chain $index no longer reaches scan_out\[$index\]"
     }
+    if {[llength $flops] != [dict get $lengths $index]} {
+      flow_error "scan chain $index holds [llength $flops] flops after restitching, [dict get $lengths $index] before"
+    }
     lappend after {*}[lmap flop $flops {$flop getName}]
   }
   if {[lsort $after] ne [lsort $before]} {
     flow_error "the chains lost, gained or doubled flops when restitched"
   }
-  puts "FLOW SCAN restitched [llength $chains] chains by clock leaf: [llength $after] flops,\
-    at most $longest a chain, each ending beside its pin, $removed shift-path buffers removed"
+  puts "FLOW SCAN restitched [llength $chains] chains in clock-tree order: [llength $after] flops,\
+    at most $longest a chain, each ending beside its pin, $removed shift-path and $tail_removed tail buffers removed"
 }
 
 restitch_chains

@@ -162,10 +162,10 @@ endef
 TOP_VIEW_ENV = $(TOP_ENV)
 
 $(eval $(call top_stage,cts,3_place,flow/top/cts.tcl,flow/scripts/clock_report.tcl,4_cts,TOP_VIEW))
-$(eval $(call top_stage,grt,4_cts,flow/scripts/global_route.tcl,,5_1_grt,TOP_VIEW))
+$(eval $(call top_stage,grt,4_cts,flow/scripts/global_route.tcl,flow/scripts/port_hold.tcl,5_1_grt,TOP_VIEW))
 $(eval $(call top_stage,route,5_1_grt,flow/scripts/detail_route.tcl,,5_2_route,TOP_VIEW))
-$(eval $(call top_stage,eco,5_2_route,flow/scripts/eco.tcl,flow/scripts/eco_procs.tcl flow/scripts/eco_swap.tcl flow/scripts/eco_retime.tcl flow/scripts/eco_repair.tcl,5_3_eco,TOP_VIEW))
-$(eval $(call top_stage,close,5_3_eco,flow/scripts/eco_close.tcl,flow/scripts/eco_procs.tcl flow/scripts/eco_retime.tcl flow/scripts/eco_repair.tcl,5_4_close,TOP_VIEW))
+$(eval $(call top_stage,eco,5_2_route,flow/scripts/eco.tcl,flow/scripts/eco_procs.tcl flow/scripts/eco_swap.tcl flow/scripts/eco_retime.tcl flow/scripts/eco_repair.tcl flow/scripts/port_hold.tcl,5_3_eco,TOP_VIEW))
+$(eval $(call top_stage,close,5_3_eco,flow/scripts/eco_close.tcl,flow/scripts/eco_procs.tcl flow/scripts/eco_retime.tcl flow/scripts/eco_repair.tcl flow/scripts/port_hold.tcl,5_4_close,TOP_VIEW))
 $(eval $(call top_stage,final,5_4_close,flow/scripts/final.tcl,flow/scripts/clock_report.tcl,6_final,TOP_VIEW))
 
 # The partitions' GDS are merged in by cell name, with their views' LEFs.
