@@ -47,3 +47,6 @@ release-1.0 top,hje_top,synthesis to GDS on the release partitions' views; signo
 record-1 bank,hje_bank,synthesis to GDS from an empty build folder on another machine (commit f0cd339); signoff --record,29902,105.8 x 174.7,60.2,1.1,15.6,0.0,105.9,6.1,0,0,SIGNOFF PASS (27 checks); figures recorded in runs/signoff.csv
 record-1 front,hje_front,synthesis to GDS from an empty build folder on another machine (commit f0cd339); signoff --record,47110,134.9 x 96.7,61.4,10.6,0.67,0.0,105.5,6.4,0,0,SIGNOFF PASS (27 checks); figures equal to release-1.0
 record-1 top,hje_top,synthesis to GDS on record-1's partition views; signoff --record,14226,231.3 x 475.5,82.2,1.1,31.0,0.0,206.8,9.0,0,0,SIGNOFF PASS (29 checks); IR 1.95%; own checks all pass
+bank-14,hje_bank,GDS and views; signoff,24594,105.8 x 174.7,58.0,1.7,10.0,0.0,110.6,-1.1,0,0,SIGNOFF FAIL: hold -1.1 ps at input ports (budget reference register); drc and lvs on a stale GDS; record
+bank-15,hje_bank,GDS and views; signoff,24758,105.8 x 174.7,58.1,1.4,3.4,0.0,99.4,7.1,0,0,SIGNOFF FAIL on record only; setup +3.4 ps at outputs (budget reference register)
+bank-16,hje_bank,GDS and views; signoff,24732,105.8 x 174.7,58.1,1.5,17.1,0.0,125.0,7.3,0,0,SIGNOFF FAIL on record only (figures moved from record-1's); 382 hold buffers
