@@ -25,6 +25,28 @@ wrote the maps unchanged).
 
 ## Status
 
+Release 1.1, which recovers the power and area that hold repair spent in
+release 1.0, is in progress on the frozen RTL; it changes the flow only.
+The readings behind it are in `runs/hold-1.rst`: of the bank's 5,539 hold
+buffers (record-1), 3,692 served scan inputs, where chain links between
+clock leaves read up to 32 ps of derated skew, and about 1,570 served
+macro inputs, clocked after the flops that feed them. The flow of commit
+fb799c5 orders every partition's scan chains along the clock tree, clocks
+each macro two tree levels above its nearest leaf, repairs no hold before
+the tree, sets each stage's hold margin from the measured gap to the next,
+and keeps a 10 ps margin at the port budgets that sign-off's reference
+register needs (`flow/scripts/port_hold.tcl`).
+
+- Bank, bank-16 (flow of commit fb799c5): 24,732 cells (29,902 in
+  record-1), 382 hold buffers (5,539), setup +17.1 ps at SS and hold
+  +7.3 ps at FF in sign-off, IR 0.69%, power 48.12 mW at TT (48.44 mW);
+  every sign-off check passes but `record`, which holds record-1's figures
+  (cell area -9.0%, wire +5.6%) until release 1.1 records its own. Scan
+  shift through its 24 chains passes (longest 223).
+- Front end, front-16 on the same flow: being built; not yet judged.
+- Top, own checks on the whole engine, budget use and the release build
+  from a clean checkout: not yet run on the new flow.
+
 Release 1.0 is made: every level is signed off. It was built from commit
 8b847d1 in a clean clone with an empty build folder on 2026-12-23 (05:58
 to 09:16 UTC) and judged by `signoff run --release` on every level
@@ -47,7 +69,9 @@ to 09:16 UTC) and judged by `signoff run --release` on every level
   `make bist-gate` (5,198 cycles, all 32 macros good).
 
 Timing, power and IR figures rest on the kit's typical-only SRAM views and
-are estimates. `signoff/pending` is empty.
+are estimates. `signoff/pending` is empty. The figures of this section and
+the table below are release 1.0's (commit 8b847d1) unless a line names
+another run.
 
 The targets of the specification and the measured results are given in the
 following table.
@@ -96,6 +120,11 @@ Closed:
 
 Open:
 
+- Release 1.1 (see above): the front end, the top, the engine's own checks
+  and the release build are to be run on the new flow. The front end's
+  tuple inputs keep a hold budget of -12 ps, behind which 256 ingest
+  registers took 820 hold buffers in record-1 (`runs/hold-1.rst`); that
+  budget was not changed.
 - The front end's setup margin is +0.67 ps at SS.
 - Surviving mutants above the bars: bank 1 of 20 control mutants, front
   end 2 of 30 and 2 of 20, top 2 of 30 and 2 of 20. Specification section
@@ -160,6 +189,17 @@ Other targets are given in the following table.
 | `make scan-docs` | the scan chain and BIST macro maps in `doc/` from the final netlists |
 | `make check-reset` | four-state reset simulation in Icarus |
 | `make lint` | Verilator lint of the RTL |
+
+Release 1.0 stays buildable from its commit: in a clean clone, `git
+checkout 8b847d1`, an empty `build/`, then `make signoff
+SIGNOFF_ARGS=` and `signoff run signoff/LEVEL.toml --release` on the bank,
+the front end and the top in turn (`runs/release-1.0.rst` gives its
+figures). Later flows change results from placement on.
+
+The hold readings behind the flow's hold margins and scan order
+(`runs/hold-1.rst`) are `make hold-census-hje_bank` (and `-hje_front`),
+`make hold-gap-hje_bank` and `make hold-compare`; they read the final and
+stage databases as they stand and rebuild nothing.
 
 Each own check has a target with the suffix `-bad` that breaks a copy of its
 input and passes only when the check then fails. Stages rerun when the
