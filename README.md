@@ -115,7 +115,7 @@ Closed:
 - the top's IR drop (finding I-15), lvs (finding I-13) and slew (finding
   I-14), flat timing of the engine in every mode at both corners (finding
   I-11), and the front end's ECO in one session (RSZ-0074 retry);
-- CI, which passed in 11 min 25 s on a clean clone of acd4c03 with an
+- CI, which passed in 15 min 31 s on a clean clone of 1a883e5 with an
   empty HOME.
 
 Open:
@@ -164,9 +164,10 @@ The test command, which CI runs through `.ci/run`, is:
 It runs `signoff run --only lock,design,bench,mutants` on every level, the
 bank's flow through global placement with the floorplan and scan check, and
 `signoff run --early` on the placed bank and on the synthesised front end and
-top, then the four-state reset simulation. On a clean clone of commit acd4c03
-with an empty HOME, `.ci/run` passed in 11 min 25 s on an otherwise idle
-machine. Later commits change only the README and the release record.
+top, then the four-state reset simulation. On a clean clone of commit 1a883e5
+with an empty HOME, `.ci/run` passed in 15 min 31 s, while the front end's
+flow ran on cores 0 to 7 (on acd4c03, 11 min 25 s on an otherwise idle
+machine). Later commits change only the README.
 
 Other targets are given in the following table.
 
