@@ -10,7 +10,8 @@
 # repeats the repair and a threshold-swap round on the extracted timing, up
 # to three times, while the slow corner's setup is under zero, in a work
 # folder of its own, and writes 5_4_close.odb. With setup met it copies the
-# ECO database unchanged.
+# ECO database unchanged. Its repair aims 30 ps over the estimate, since the
+# ECO's 15 ps left the extraction under zero (see eco_repair.tcl).
 
 source $::env(FLOW_DIR)/scripts/load.tcl
 
@@ -52,7 +53,7 @@ proc run_session {script args} {
 set slack [setup_left $build]
 for {set round 1} {$round <= 3 && $slack < 0} {incr round} {
   puts [format "FLOW CLOSE round %d: setup %.1f ps, resizer repair" $round $slack]
-  run_session eco_repair.tcl
+  run_session eco_repair.tcl REPAIR_MARGIN 30
   set retime_round [expr {6 + $round}]
   run_session eco_retime.tcl RETIME_ROUND $retime_round RETIME_MODE find
   set channel [open $work/5_3_eco.retime]

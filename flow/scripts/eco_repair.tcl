@@ -63,7 +63,14 @@ report_corner_timing eco_grt
 # In front-15 the repair stopped at its first move with RSZ-0074, a net
 # whose global route reached only one of its two pins. Such a net loses its
 # wires and is routed again, and the repair starts over.
-set repair_margin 15
+#
+# The close stage (eco_close.tcl) sets REPAIR_MARGIN to 30. On the front
+# end's ECO database of the flow of commit fb799c5 (setup -9.6 ps extracted,
+# -5.5 ps at the global-route estimate), one round at 15 ps reached +12.3 ps
+# at the estimate, and front-16, whose close rounds repaired at 15 ps, ended at
+# -6.1 ps; one round at 30 ps reached +15.2 ps at the estimate and +9.6 ps
+# once routed and extracted, with 51 new cells and 28 resized.
+set repair_margin [expr {[info exists ::env(REPAIR_MARGIN)] ? $::env(REPAIR_MARGIN) : 15}]
 set rerouted {}
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
