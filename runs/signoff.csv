@@ -3,34 +3,34 @@ hje_bank,bench_bist_cycles,5210
 hje_bank,bench_probe_latency_cycles,16
 hje_bank,bench_tuples_per_cycle,1
 hje_bank,bench_walk_step_cycles,3
-hje_bank,cell_area_um2,4237.15
+hje_bank,cell_area_um2,3854.63
 hje_bank,core_area_um2,17878.6
 hje_bank,die_area_um2,18479.8
 hje_bank,excepted_endpoints,0
 hje_bank,exceptions,5
-hje_bank,hold_slack_ns,0.006067
+hje_bank,hold_slack_ns,0.007274
 hje_bank,period_ns,1
-hje_bank,power_mw,48.439
-hje_bank,setup_slack_ns,0.015602
+hje_bank,power_mw,48.1209
+hje_bank,setup_slack_ns,0.017063
 hje_bank,synth_cells,22618
 hje_bank,timed_endpoints,34393
-hje_bank,wire_length_um,224662
+hje_bank,wire_length_um,237162
 hje_front,bench_bist_cycles,5210
 hje_front,bench_probe_latency_cycles,16
 hje_front,bench_tuples_per_cycle,1
 hje_front,bench_walk_step_cycles,3
-hje_front,cell_area_um2,6668.86
+hje_front,cell_area_um2,6572.52
 hje_front,core_area_um2,12548.3
 hje_front,die_area_um2,13043.9
 hje_front,excepted_endpoints,0
 hje_front,exceptions,5
-hje_front,hold_slack_ns,0.006386
+hje_front,hold_slack_ns,0.00707
 hje_front,period_ns,1
-hje_front,power_mw,41.25
-hje_front,setup_slack_ns,0.000672
+hje_front,power_mw,41.1762
+hje_front,setup_slack_ns,0.010451
 hje_front,synth_cells,43326
 hje_front,timed_endpoints,40556
-hje_front,wire_length_um,363784
+hje_front,wire_length_um,372756
 hje_top,bench_bist_cycles,5210
 hje_top,bench_probe_latency_cycles,16
 hje_top,bench_tuples_per_cycle,1
