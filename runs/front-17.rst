@@ -10,8 +10,12 @@ The engine's partitions were rebuilt from an empty build folder on
 53f877b): the bank on cores 8 to 14 at 7 threads, the front end on cores
 0 to 7 at 8 threads. The bank came out byte-equal to bank-16 (final
 netlist MD5 86310d85cc7cc7bc6e9fd362eb78d9ee, 24,732 cells, setup
-+20.7 ps and hold +7.3 ps in the flow's own final timing), and sign-off
-passed it (section 6). The front end repeated front-16 through the ECO:
++20.7 ps and hold +7.3 ps in the flow's own final timing), and
+``signoff run signoff/hje_bank.toml -j 7 --record`` passed it (01:41 to
+01:52 UTC: SIGNOFF PASS, 27 checks, setup +17.1 ps, hold +7.3 ps, power
+48.12 mW, bank-16's figures). The bank's stages after the ECO were not
+rebuilt by commit 73ffe1d: its ECO ran again and its close stage wrote a
+byte-equal database, since its setup is met. The front end repeated front-16 through the ECO:
 its ECO database read setup -9.6 ps at SS.
 
 That database was read and tried on cores 8 to 14 (section 3). Commit
