@@ -35,17 +35,37 @@ fb799c5 orders every partition's scan chains along the clock tree, clocks
 each macro two tree levels above its nearest leaf, repairs no hold before
 the tree, sets each stage's hold margin from the measured gap to the next,
 and keeps a 10 ps margin at the port budgets that sign-off's reference
-register needs (`flow/scripts/port_hold.tcl`).
+register needs (`flow/scripts/port_hold.tcl`). Commit 73ffe1d gives the
+front end's close stage a resizer repair margin of 30 ps (`runs/front-17.rst`).
 
-- Bank, bank-16 (flow of commit fb799c5): 24,732 cells (29,902 in
-  record-1), 382 hold buffers (5,539), setup +17.1 ps at SS and hold
-  +7.3 ps at FF in sign-off, IR 0.69%, power 48.12 mW at TT (48.44 mW);
-  every sign-off check passes but `record`, which holds record-1's figures
-  (cell area -9.0%, wire +5.6%) until release 1.1 records its own. Scan
-  shift through its 24 chains passes (longest 223).
-- Front end, front-16 on the same flow: being built; not yet judged.
-- Top, own checks on the whole engine, budget use and the release build
-  from a clean checkout: not yet run on the new flow.
+The engine was rebuilt on that flow from an empty build folder on
+2026-12-24 (00:51 to 05:30 UTC; the front end's ECO and close ran again
+after commit 73ffe1d) and each level judged by `signoff run --record`,
+which wrote `runs/signoff.csv`. No `--release` run has been made, and the
+release build from a clean checkout is still to come.
+
+- Bank (bank-16, equal byte for byte in this rebuild on another machine):
+  SIGNOFF PASS, 27 checks; 24,732 cells (29,898 in release 1.0), 382 hold
+  buffers (5,539 in record-1), setup +17.1 ps at SS, hold +7.3 ps at FF,
+  IR 0.69%, power 48.12 mW at TT (48.43 mW). Scan shift through its 24
+  chains passes (longest 223).
+- Front end (front-17): SIGNOFF PASS, 27 checks; 45,742 cells (47,110),
+  2,501 hold buffers (4,035 in record-1), setup +10.45 ps at SS (+0.67 ps),
+  hold +7.07 ps at FF, IR 0.67%, power 41.18 mW (41.25 mW).
+- Top (top-15): SIGNOFF PASS, 29 checks; 14,336 cells (14,250), setup
+  +24.9 ps at SS, hold +10.6 ps at FF, IR 1.95% on VDD and 1.81% on VSS,
+  engine power 239.47 mW at TT (240.8 mW).
+- Engine: 159,006 cells (4 x 24,732, 45,742 and 14,336) against 180,952 in
+  release 1.0 and the target of at most 166,000.
+  Power by group, bank: clock network 2.056, registers 5.296,
+  combinational 2.123, macros 38.646 mW; front end: 3.182, 7.299, 4.525
+  and 26.171 mW; the top's own cells 1.295, 2.717 and 1.796 mW.
+- Own checks on these databases: four-state reset, scan shift at every
+  level (133 chains through the engine, longest 269), SRAM-pin slack
+  (worst 374.6 ps) and layout figures pass, each with its bad case
+  failing. Flat timing fails: setup -4.3 ps at SS in func and bist (see
+  Open). `make bist-gate` had not finished when these figures were
+  written (`runs/top-15.rst`).
 
 Release 1.0 is made: every level is signed off. It was built from commit
 8b847d1 in a clean clone with an empty build folder on 2026-12-23 (05:58
@@ -120,12 +140,24 @@ Closed:
 
 Open:
 
-- Release 1.1 (see above): the front end, the top, the engine's own checks
-  and the release build are to be run on the new flow. The front end's
-  tuple inputs keep a hold budget of -12 ps, behind which 256 ingest
-  registers took 820 hold buffers in record-1 (`runs/hold-1.rst`); that
-  budget was not changed.
-- The front end's setup margin is +0.67 ps at SS.
+- Release 1.1 (see above). Flat timing of the engine on the new
+  databases misses setup at SS in func and bist by 4.3 ps on 27 paths from
+  the input port `m_result_tready` into the result stage's FIFO at the top
+  (`runs/top-15.rst`, section 3): flat timing counts the input budgets
+  from the mean clock arrival of every register of the engine (513.2 ps),
+  the top alone from its own 2,074 flops. The top's flow has no margin for
+  this; it is the next change. Still to run on the new flow: the release
+  build from a clean checkout and `signoff run --release` on each level,
+  `make budget-use`, `make scan-docs`, `make handoff`, the final counts of
+  specification section 10.1, and CI on the commits after 53f877b.
+- The front end's tuple inputs keep a hold budget of -12 ps, and
+  `port_hold.tcl` adds 10 ps at the registers within 30 ps of hold from
+  input ports; behind the input ports 273 of the front end's registers
+  hold 842 hold buffers in front-17. Neither margin was changed.
+- Power by group (clock network, registers, combinational, macros) stands
+  for release 1.0 only on the bank (record-1); the front end's and the
+  top's were not recorded before their databases were lost, so only their
+  totals are compared.
 - Surviving mutants above the bars: bank 1 of 20 control mutants, front
   end 2 of 30 and 2 of 20, top 2 of 30 and 2 of 20. Specification section
   13.4 gives the reason for each; two of them (front end 101, top 95) can
@@ -206,7 +238,7 @@ Each own check has a target with the suffix `-bad` that breaks a copy of its
 input and passes only when the check then fails. Stages rerun when the
 content of their inputs changes. On one machine, a level's results repeat
 exactly at a fixed thread count. Across machines, the bank and the top did
-not (record-1). `build/` may be a link to a cache folder.
+not in record-1; bank-16 did, byte for byte (`runs/front-17.rst`). `build/` may be a link to a cache folder.
 
 ## Tools
 
