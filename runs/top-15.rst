@@ -69,8 +69,9 @@ SRAM-pin slack passes at every level (worst 374.6 ps, read data of
 ``u_node0`` in a bank) and its bad case fails; layout figures pass at
 every level (SLVT: bank 1.46%, front end 12.43%, top 1.07%; channels at
 most 9.708 um; every rail within 8.1 um of a strap via) and their bad
-case fails. ``make bist-gate`` and ``bist-gate-bad`` were still running
-when this record was written and are not reported here.
+case fails. ``make bist-gate`` passes on the final netlists (BIST CYCLES
+5198 from the start request to done read, all 32 macros good), and its
+bad case reports macro 17 alone bad. The own checks ended at 06:13 UTC.
 
 Flat timing misses setup at SS in func and bist by up to 4.3 ps, on 27
 endpoints, every one a path from the input port ``m_result_tready`` into

@@ -63,9 +63,9 @@ release build from a clean checkout is still to come.
 - Own checks on these databases: four-state reset, scan shift at every
   level (133 chains through the engine, longest 269), SRAM-pin slack
   (worst 374.6 ps) and layout figures pass, each with its bad case
-  failing. Flat timing fails: setup -4.3 ps at SS in func and bist (see
-  Open). `make bist-gate` had not finished when these figures were
-  written (`runs/top-15.rst`).
+  failing, and `make bist-gate` passes (5,198 cycles, all 32 macros good;
+  with macro 17 made faulty, macro 17 alone bad). Flat timing fails:
+  setup -4.3 ps at SS in func and bist (see Open; `runs/top-15.rst`).
 
 Release 1.0 is made: every level is signed off. It was built from commit
 8b847d1 in a clean clone with an empty build folder on 2026-12-23 (05:58
