@@ -196,10 +196,11 @@ The test command, which CI runs through `.ci/run`, is:
 It runs `signoff run --only lock,design,bench,mutants` on every level, the
 bank's flow through global placement with the floorplan and scan check, and
 `signoff run --early` on the placed bank and on the synthesised front end and
-top, then the four-state reset simulation. On a clean clone of commit 1a883e5
-with an empty HOME, `.ci/run` passed in 15 min 31 s, while the front end's
-flow ran on cores 0 to 7 (on acd4c03, 11 min 25 s on an otherwise idle
-machine). Later commits change only the README.
+top, then the four-state reset simulation. On a clean clone of commit b4b5cc9
+with an empty HOME, `.ci/run` passed in 13 min 49 s, while the own BIST
+check ran beside it (on 1a883e5, 15 min 31 s; on acd4c03, 11 min 25 s on
+an otherwise idle machine). Later commits change only records and the
+README.
 
 Other targets are given in the following table.
 
