@@ -197,8 +197,8 @@ It runs `signoff run --only lock,design,bench,mutants` on every level, the
 bank's flow through global placement with the floorplan and scan check, and
 `signoff run --early` on the placed bank and on the synthesised front end and
 top, then the four-state reset simulation. On a clean clone of commit b4b5cc9
-with an empty HOME, `.ci/run` passed in 13 min 49 s, while the own BIST
-check ran beside it (on 1a883e5, 15 min 31 s; on acd4c03, 11 min 25 s on
+with an empty HOME, `.ci/run` passed in 13 min 49 s; the own BIST
+check ran beside its first three minutes (on 1a883e5, 15 min 31 s; on acd4c03, 11 min 25 s on
 an otherwise idle machine). Later commits change only records and the
 README.
 
