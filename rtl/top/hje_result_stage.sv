@@ -19,7 +19,12 @@ module hje_result_stage (
   input  logic         m_result_tready,
   output logic [127:0] m_result_tdata,
   output logic [1:0]   m_result_tuser,
-  output logic         m_result_tlast
+  output logic         m_result_tlast,
+
+  // Status of the rows that have left
+  output logic         empty,
+  output logic         sts_dropped,
+  output logic [31:0]  sts_drop_count
 );
 
   // The assertions below judge only after rst has been high for four
@@ -122,6 +127,29 @@ module hje_result_stage (
   assign m_result_tdata  = row_q[127:0];
   assign m_result_tuser  = row_q[129:128];
   assign m_result_tlast  = row_q[130];
+
+  // End-of-pass rows as they leave
+  logic        end_sent;
+  logic        dropped_q;
+  logic [31:0] drop_count_q;
+
+  assign end_sent = row_valid_q && m_result_tready && row_q[130];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dropped_q    <= 1'b0;
+      drop_count_q <= 32'd0;
+    end else begin
+      dropped_q <= end_sent && (row_q[31:0] != 32'd0);
+      if (end_sent) begin
+        drop_count_q <= row_q[31:0];
+      end
+    end
+  end
+
+  assign empty          = !row_valid_q && fifo_empty;
+  assign sts_dropped    = dropped_q;
+  assign sts_drop_count = drop_count_q;
 
   // A push into a full FIFO means the front end overran its credits
   assert property (@(posedge clk) disable iff (rst || !reset_seen) !(fifo_push && fifo_full));

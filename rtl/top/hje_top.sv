@@ -132,6 +132,8 @@ module hje_top (
   logic         cfg_hold;
   logic         cfg_clear;
   logic         sts_hold_ack;
+  logic         front_idle;
+  logic         result_empty;
   logic         sts_idle;
   logic         sts_dropped;
   logic [31:0]  sts_drop_count;
@@ -194,9 +196,9 @@ module hje_top (
     .cfg_hold       (cfg_hold),
     .cfg_clear      (cfg_clear),
     .sts_hold_ack   (sts_hold_ack),
-    .sts_idle       (sts_idle),
-    .sts_dropped    (sts_dropped),
-    .sts_drop_count (sts_drop_count),
+    .sts_idle       (front_idle),
+    .sts_dropped    (),
+    .sts_drop_count (),
     .bist_sel       (partition_bist_sel[4]),
     .bist_clear     (partition_bist_clear[4]),
     .bist_we        (partition_bist_we[4]),
@@ -401,8 +403,15 @@ module hje_top (
     .m_result_tready (m_result_tready),
     .m_result_tdata  (m_result_tdata),
     .m_result_tuser  (m_result_tuser),
-    .m_result_tlast  (m_result_tlast)
+    .m_result_tlast  (m_result_tlast),
+    .empty           (result_empty),
+    .sts_dropped     (sts_dropped),
+    .sts_drop_count  (sts_drop_count)
   );
+
+  // Rows held in the result stage, or on their way to it, are still in
+  // flight, so idle waits for them as well as for the front end
+  assign sts_idle = front_idle && !res_valid && result_empty;
 
   // ==========================================================================
   // Register port
