@@ -124,7 +124,7 @@ views-early-top: $(TOP_EARLY_FILES)
 # ------------------------------------------------------------------------------
 # Floorplan, scan and placement
 # ------------------------------------------------------------------------------
-TOP_ENV       = NETLIST=$(CURDIR)/$(TOP_BUILD)/1_synth.v VIEW_DIR=$(CURDIR)/$(TOP_VIEWS)
+TOP_ENV       = TOP_FLOW=1 NETLIST=$(CURDIR)/$(TOP_BUILD)/1_synth.v VIEW_DIR=$(CURDIR)/$(TOP_VIEWS)
 TOP_EARLY_ENV = NETLIST=$(CURDIR)/$(TOP_BUILD)/1_synth.v VIEW_DIR=$(CURDIR)/$(TOP_EARLY)
 
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(TOP_VIEWS)/hje_bank.lef $(TOP_VIEWS)/hje_front.lef \
