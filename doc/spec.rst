@@ -98,8 +98,11 @@ affected by later builds.
 
 A request from the front end carries the key, the bucket and a 48-bit tag,
 which is the build row id for a build and {39'b0, join[1:0], seq[6:0]} for a
-probe. A request may also carry the end-of-pass marker. The bank answers with
-the messages given in the following table.
+probe. A request may also carry the end-of-pass marker. At the bank port,
+``req_valid`` marks a tuple request and ``req_eop`` the marker, so ``req_eop``
+alone is a marker-only entry and both together are a tuple followed by its
+marker (section 6.2). The bank answers with the messages given in the following
+table.
 
 ====  ==========  ===================================================================
 Kind  Name        Meaning
@@ -116,7 +119,9 @@ MATCH_DONE when the last node matched and with DONE otherwise. Semi and anti
 probes stop at the first match and send only DONE. A probe of an empty bucket
 is answered with DONE without a walker. Bit 0 of DONE is set for every join
 kind when any node of the walk matched, and the front end uses it to choose the
-unmatched row of a left-outer probe.
+unmatched row of a left-outer probe. DONE data is zero above bit 1. Messages
+leave on ``rsp_valid`` and ``rsp_ready``, a valid/ready handshake in which the
+message stays steady until it is taken.
 
 3. Pass size
 ============
@@ -217,8 +222,9 @@ Request crossbar      one register stage from the front end to the four banks,
 Response crossbar     one stage per lane with a skid register and registered
                       ready
 Credit stage          ``crd_match`` and ``crd_oldest`` to the banks
-Result stage          8-entry FIFO at the east edge, registered outputs, one
-                      result credit back per row sent
+Result stage          7-entry FIFO and output register at the east edge, one
+                      result credit back per row sent, STATUS bit 4 and
+                      DROPPED from each end-of-pass row as it is sent
 Register port         ``reg_clk`` port registers, four-phase handshake,
                       synchronisers, register file in the ``clk`` domain
 BIST controller       March C- sequencer, BIST bus to every partition, result
@@ -379,11 +385,36 @@ every bank, and the bank returns one credit per entry. A marker that took a
 second credit from the bank of its tuple would lose one credit per pass. A
 probe with ``s_tuple_tlast`` set takes two sequence numbers in that cycle.
 
-The value of ``crd_oldest`` reaches the banks a few cycles late. That is safe
-because a number cannot be reused until 127 further numbers are handed out. A
-stale value equal to a reused number would let a young probe take the reserved
-credits. ``crd_oldest`` is zero after a core reset and after the table clear of
-BIST, on both sides.
+The credit, clear and reset ports of ``hje_bank`` behave as the following
+table gives.
+
+==============  ===  ==========================================================
+Port            Dir  Behaviour
+==============  ===  ==========================================================
+``crd_req``     out  one-cycle pulse for each queue entry freed. A request
+                     frees its entry when it is served, so a probe frees it
+                     when its head read is issued.
+``crd_match``   in   number of match credits returned in the cycle
+``crd_oldest``  in   oldest sequence number not yet retired, counting markers
+                     and the probes of every bank
+``cfg_clear``   in   one-cycle pulse at the end of BIST that clears the request
+                     queue, head unit, walkers, match credits and response
+                     queue as ``rst`` does, keeping the BIST fail bits
+``rst``         in   synchronous, active high
+==============  ===  ==========================================================
+
+The dispatcher and ``crd_oldest`` are both taken from the front end's
+retirement register. With all 128 numbers in flight, the number that the
+oldest probe frees can be handed out again in the cycle in which it retires.
+``crd_oldest`` passes one register stage at the top, so it reaches a bank port
+one cycle after the dispatcher can reuse a retired number, and one cycle
+before a request that carries the number can arrive. A bank needs
+``crd_oldest`` to move past a number at most 3 cycles after a request that
+reuses the number arrives, so it never takes a reused number for the oldest.
+The margin is the bank's input register and the three-cycle head read, which
+come before the probe's first node read. A later value would let a young probe
+take the reserved credits. ``crd_oldest`` is zero after a core reset and after
+the table clear of BIST, on both sides.
 
 6.3 End of pass
 ---------------
@@ -437,8 +468,9 @@ sections 5 and 8.
 
 Every crossing between the clocks is a level request and acknowledge, each
 through a two-stage synchroniser (``hje_sync``), with address and data held
-stable while the request is high. No other signal crosses. Configuration and
-status reach the partitions through registered ``cfg_`` and ``sts_`` ports.
+stable while the request is high. No other signal crosses. Configuration
+enters the partitions through registered ``cfg_`` ports, and their status
+leaves through registered ``sts_`` ports.
 Clock gates are integrated clock-gating cells behind ``hje_clock_gate``, with
 the test enable driven by ``test_mode``.
 
@@ -475,12 +507,16 @@ simulation models of the macros are the project's own.
 
 The BIST controller at the top tests all 32 macros in parallel with March C-
 on two data backgrounds, solid and a checkerboard with bit i of word a equal
-to i[0] xor a[0]. The March value 0 writes the background and 1 its inverse.
-It sends one pipelined BIST bus to every
-partition, with one operation per cycle over addresses 0 to 255. A collar
-ignores addresses at or above the depth of its macro, compares its own read
-data and keeps a sticky fail bit. The fail bits return through one stage to the
-result register, mapped as in "Rionegro-HJE Interface", section 6.1.
+to i[0] xor a[0]. It sends one pipelined BIST bus to every partition.
+``bist_sel`` is held for the whole run, and ``bist_clear`` is a pulse at its
+start that clears the fail bits. The bus carries one operation a cycle over
+addresses 0 to 255, a write (``bist_we``) or a read (``bist_re``) with its
+address, background (``bist_bg``, 1 for the checkerboard) and polarity
+(``bist_pol``). The polarity is the March value, so 1 selects the inverse of
+the background. A collar ignores addresses at or above the depth of its macro,
+compares its own read data and keeps a sticky fail bit. The fail bits return
+through one stage to the result register, mapped as in "Rionegro-HJE
+Interface", section 6.1.
 
 March C- is up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0),
 which is 10 operations per address. A run takes 10 x 256 x 2 = 5,120 cycles
@@ -491,7 +527,9 @@ nothing is in flight. On a start, the top asks the front end to hold. The front
 end lowers ``s_tuple_tready`` first, drains its input, and only then reports
 whether it is idle. A paused pass is not idle. Without that order, a start with
 the stream paused in mid-pass and the engine otherwise empty would pass the
-idle test and erase the build table without an error. A refused start is
+idle test and erase the build table without an error. The top also requires
+its result stage and the front end's ``res_`` register to be empty, because a
+row not yet sent on the result port is still in flight. A refused start is
 flagged and changes nothing else. BIST ends with the same table clear as a core
 reset, because the March backgrounds leave valid-looking heads and next
 pointers in every word, and a walker also stops after 1,024 nodes with a chain
@@ -908,8 +946,9 @@ test that each counterexample became, are given in the following table.
      - That chain, in a left-outer pass.
    * - Stale ``crd_oldest`` equal to a reused number
      - Deadlock, as for the first fault.
-     - Not reachable with 128 numbers. A pass in the first cycle after a
-       reset and after BIST covers the reset value.
+     - Not reachable, because ``crd_oldest`` reaches a bank ahead of the
+       request that reuses its number (section 6.2). A pass in the first
+       cycle after a reset and after BIST covers the reset value.
    * - No head forwarding, or one source only
      - A build followed by two probes of one word on consecutive cycles
        misses the build.

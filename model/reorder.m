@@ -11,9 +11,11 @@
 -- without the crossbar stage. The BIST hold, resets and the register port
 -- are left out. The bank view of the oldest sequence number may lag any
 -- number of steps, but a number is not handed out again while a bank still
--- sees it as oldest. With 128 numbers and a lag of a few cycles that always
--- holds in the RTL, whereas 4 numbers would let a young probe take the
--- reserved credits.
+-- sees it as oldest. The RTL can hand a number out again in the cycle it
+-- retires, but the new oldest number reaches the banks a cycle ahead of the
+-- request that reuses it, so a bank has it before that probe's first node
+-- read. Without the rule, the lag would let a young probe take the reserved
+-- credits.
 
 -- ============================================================================
 -- Sizes
