@@ -101,9 +101,8 @@ the result is inverted. The CRC-32C of the ASCII string "123456789" is
 
 The engine accepts one tuple per cycle in sustained traffic, including the
 first tuple of a pass directly after the last tuple of the previous one.
-``s_tuple_tready`` is low while the core is in reset, while BIST runs, for a
-few cycles when a BIST start is checked (section 6.2), and whenever internal
-queues are full.
+``s_tuple_tready`` is low while the core is in reset, while BIST runs, while a
+BIST start is checked (section 6.2), and whenever internal queues are full.
 
 3. Rows
 =======
@@ -160,8 +159,11 @@ next pass. It is sent for every pass, including a pass with no rows.
 A probe that hits a one-node chain and meets no conflict gives its row at most
 20 cycles after its tuple transfer, with ``m_result_tready`` held high. This
 holds for a probe alone and for back-to-back probes spread over the four banks.
-Rows can leave at one per cycle. ``m_result_tready`` may be low for any time,
-and the engine then stops accepting tuples once its buffers fill.
+Rows can leave at one per cycle while the rows of the oldest probes are ready
+and those probes give at least one row each, since the engine takes up at most
+one probe a cycle for output (Rionegro-HJE Specification, section 4.1).
+``m_result_tready`` may be low for any time, and the engine then stops
+accepting tuples once its buffers fill.
 
 4. Register port
 ================
@@ -171,12 +173,13 @@ and the engine then stops accepting tuples once its buffers fill.
 
 The host sets ``reg_addr``, ``reg_write`` and ``reg_wdata``, then raises
 ``reg_req``. The port raises ``reg_ack`` when the access is done in the ``clk``
-domain, with ``reg_rdata`` valid for a read. The host then lowers ``reg_req``,
-and the port lowers ``reg_ack``. The host must hold address, write select and
-data stable while ``reg_req`` is high, and must not raise ``reg_req`` again
-before ``reg_ack`` is low. With the core out of reset, ``reg_ack`` rises at
-most 16 ``reg_clk`` cycles after ``reg_req``. Outside delays on the register
-pins are 2.0 ns each way.
+domain, with ``reg_rdata`` valid for a read. Read data is the register's value
+at one instant between ``reg_req`` rising and ``reg_ack`` rising. The host then
+lowers ``reg_req``, and the port lowers ``reg_ack``. The host must hold
+address, write select and data stable while ``reg_req`` is high, and must not
+raise ``reg_req`` again before ``reg_ack`` is low. With the core out of reset,
+``reg_ack`` rises at most 16 ``reg_clk`` cycles after ``reg_req``. Outside
+delays on the register pins are 2.0 ns each way.
 
 4.2 Register map
 ----------------
@@ -250,6 +253,11 @@ Bit  Name            Kind    Set when
 5    chain error     sticky  a walk stopped after 1,024 nodes
 ===  ==============  ======  ============================================================
 
+A read whose request rises after a STATUS or DROPPED event sees it. Bit 0
+therefore reads 1 in a read whose request rises after the end-of-pass row of
+the last pass is sent, unless a tuple has been accepted since. Bit 0 is free
+while bit 1 is set.
+
 A chain error can only come from corrupt tables. The rows of the probe
 concerned are then not specified.
 
@@ -263,7 +271,10 @@ Both reset pins are asynchronous at the pin and are synchronised inside. The
 core reset ``rst_n`` must stay low for at least 8 ``clk`` cycles, and
 ``reg_rst_n`` for at least 4 ``reg_clk`` cycles, with the clocks running. No
 port accepts a transfer while the logic behind it is in reset.
-``s_tuple_tready`` rises at most 16 ``clk`` cycles after ``rst_n`` rises.
+``s_tuple_tready`` and ``m_result_tvalid`` are low from the fourth rising edge
+of ``clk`` after ``rst_n`` falls, and tuples accepted up to that edge are
+dropped with the rest. ``s_tuple_tready`` rises at most 16 ``clk`` cycles after
+``rst_n`` rises.
 
 5.2 Core reset alone
 --------------------
@@ -286,7 +297,8 @@ that the ``clk`` side has already taken still takes effect. The core keeps
 running with its configuration, passes in flight complete, and the register
 contents are kept. The first access after the reset may start in the
 first ``reg_clk`` cycle after ``reg_rst_n`` rises, and the port serves it once
-its own acknowledge of the abandoned access has cleared.
+its own acknowledge of the abandoned access has cleared. A request that is
+still high when ``reg_rst_n`` rises is served once, as a new access.
 
 6. BIST
 =======
@@ -320,6 +332,10 @@ A write of 1 to CONTROL bit 0 asks for BIST. The engine first lowers
 ``s_tuple_tready`` and lets its input drain. BIST then runs only if no pass is
 open and nothing is in flight. A pass whose input has merely paused counts as
 open, so a start in mid-pass is refused even with the engine otherwise empty.
+The check keeps ``s_tuple_tready`` low for at most 7 cycles when internal
+queues have room for the tuples already accepted. Otherwise it lasts until they
+have moved on, which can take as long as ``m_result_tready`` stays low or a
+long walk keeps a bank busy, and the start is then refused.
 
 STATUS bit 1 is set from the start until the check or the run ends. A refused
 start then sets STATUS bit 3 as bit 1 falls, raises ``s_tuple_tready`` again
