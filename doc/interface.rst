@@ -466,7 +466,7 @@ delays rows and never changes them or their order.
    * - Sticky STATUS event and a write-1-to-clear of that bit in one cycle
      - The bit stays set.
      - none
-   * - Read of STATUS or DROPPED in the cycle an event changes it
+   * - Read of STATUS or DROPPED open while an event changes it
      - The order is free. The read returns the old or the new value.
      - none
    * - Core reset alone, in mid-traffic
