@@ -1970,14 +1970,25 @@ module hje_tb;
   task automatic test_bist_fault();
     longint cycles;
     bit     ready_low;
+    int     fault_seeds [$];
+    int     second_seed;
     int     macro;
 
-    macro = seed % 32;
-    $display("fault: read-data bit %0d of %s stuck at 1", hje_fault_pkg::stuck_bit,
-             hje_fault_pkg::stuck_path);
-    run_bist(1'b0, cycles, ready_low);
-    expect_bist_fail = 32'd1 << macro;
-    reg_expect(ADDR_BIST, expect_bist_fail, $sformatf("BIST_FAIL with macro %0d faulty", macro));
+    // One faulty macro for the seed, then one for +second_seed if given
+    fault_seeds.push_back(seed);
+    if ($value$plusargs("second_seed=%d", second_seed)) begin
+      fault_seeds.push_back(second_seed);
+    end
+    foreach (fault_seeds[index]) begin
+      macro                     = fault_seeds[index] % 32;
+      hje_fault_pkg::stuck_path = macro_path(macro);
+      hje_fault_pkg::stuck_bit  = (7 * fault_seeds[index]) % 46;
+      $display("fault: read-data bit %0d of %s stuck at 1", hje_fault_pkg::stuck_bit,
+               hje_fault_pkg::stuck_path);
+      run_bist(1'b0, cycles, ready_low);
+      expect_bist_fail = 32'd1 << macro;
+      reg_expect(ADDR_BIST, expect_bist_fail, $sformatf("BIST_FAIL with macro %0d faulty", macro));
+    end
 
     // Every macro faulty at once, so that each collar must report its own
     hje_fault_pkg::stuck_path = "u_macro";
