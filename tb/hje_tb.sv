@@ -2140,6 +2140,95 @@ module hje_tb;
   endtask
 
   // ==========================================================================
+  // Test: status while rows are held at the result port
+  // ==========================================================================
+  // A pass of rows - 1 unmatched probes closed by a build leaves that many
+  // rows due behind a sink held low. Idle must read 0 until they have left,
+  // so a BIST start is refused and changes nothing.
+  task automatic held_rows_bist(input int rows);
+    logic [31:0] value;
+
+    sink_hold = 1'b1;
+    for (int index = 0; index < rows - 1; index++) begin
+      stim.probe(stim.next(), 1'b0, TAG_NONE);
+    end
+    stim.build(stim.next(), 48'(rows), 1'b1);
+    while (stim.items.size() != 0 || drive_state != DRIVE_IDLE) begin
+      @(negedge clk);
+    end
+    wait_cycles(100);
+    check_status(1'b0, $sformatf("with %0d rows held", rows));
+    reg_expect(ADDR_DROPPED, expect_dropped, $sformatf("DROPPED with %0d rows held", rows));
+
+    // BIST start with the rows still due
+    reg_write_word(ADDR_STATUS, (32'd1 << STATUS_DONE) | (32'd1 << STATUS_REFUSED));
+    expect_sticky[STATUS_DONE]    = 1'b0;
+    expect_sticky[STATUS_REFUSED] = 1'b0;
+    reg_write_word(ADDR_CONTROL, 32'd1);
+    do begin
+      reg_read(ADDR_STATUS, value);
+      if (value[STATUS_DONE]) begin
+        fail($sformatf("BIST ran with %0d rows held, STATUS %h", rows, value));
+      end
+    end while (value[STATUS_BUSY]);
+    if (!value[STATUS_REFUSED]) begin
+      fail($sformatf("BIST start with %0d rows held not refused, STATUS %h", rows, value));
+    end
+    expect_sticky[STATUS_REFUSED] = 1'b1;
+    check_status(1'b0, $sformatf("after a refused BIST with %0d rows held", rows));
+
+    // Release the held rows
+    sink_hold = 1'b0;
+    drain();
+    check_status(1'b1, $sformatf("after %0d held rows left", rows));
+  endtask
+
+  // CONFIG at zero packs every key to zero, so every build goes to one bank
+  // and three of these are dropped. Bit 4 and DROPPED must wait for the
+  // end-of-pass row to leave, and a clear of bit 4 while the row is held
+  // must not hide its count.
+  task automatic held_end_row();
+    write_config('0);
+    sink_hold = 1'b1;
+    for (int index = 0; index < BANK_NODES + 3; index++) begin
+      stim.build(stim.next(), 48'(index), index == BANK_NODES + 2);
+    end
+    while (stim.items.size() != 0 || drive_state != DRIVE_IDLE) begin
+      @(negedge clk);
+    end
+    wait_cycles(200);
+    check_status(1'b0, "with the end-of-pass row held");
+    reg_expect(ADDR_DROPPED, expect_dropped, "DROPPED with the end-of-pass row held");
+    reg_write_word(ADDR_STATUS, 32'd1 << STATUS_DROPPED);
+
+    sink_hold = 1'b0;
+    drain();
+    if (expect_dropped != 32'd3) begin
+      fail($sformatf("model reports %0d dropped builds where 3 were planted", expect_dropped));
+    end
+    check_status(1'b1, "after the end-of-pass row left");
+    reg_expect(ADDR_DROPPED, 32'd3, "DROPPED after the end-of-pass row left");
+
+    // The row sets bit 4 once, as it leaves
+    reg_write_word(ADDR_STATUS, 32'd1 << STATUS_DROPPED);
+    expect_sticky[STATUS_DROPPED] = 1'b0;
+    check_status(1'b1, "after clearing bit 4 with no row held");
+  endtask
+
+  // Up to RESULT_CREDITS rows can wait at the east edge alone, and the
+  // larger counts are the control
+  task automatic test_held_rows();
+    // Key, row id and payloads all from column 0
+    write_config(make_config(0, 4, 0, 0, 0, 0, 0, 0, 0, 0, 0, JOIN_LEFT));
+    set_traffic(0, 100);
+    for (int rows = 1; rows <= RESULT_CREDITS + 2; rows++) begin
+      held_rows_bist(rows);
+    end
+    clear_sticky();
+    held_end_row();
+  endtask
+
+  // ==========================================================================
   // Main sequence
   // ==========================================================================
   initial begin : main
@@ -2194,6 +2283,7 @@ module hje_tb;
       "reg_reset":  test_reg_reset();
       "bist":       test_bist();
       "bist_fault": test_bist_fault();
+      "held_rows":  test_held_rows();
       default:      fail($sformatf("unknown test \"%s\"", test_name));
     endcase
 
