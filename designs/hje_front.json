@@ -42,8 +42,8 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=bist",
-      "+test=bist_fault +seed=15",
-      "+test=bist_fault +seed=30"
+      "+test=bist_fault +seed=15 +second_seed=30",
+      "+test=held_rows"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1017,11 +1017,14 @@ Run                       Content
 ``core_reset``            core resets in mid-traffic and accesses during and after them
 ``reg_reset``             register-port resets in mid-access
 ``bist``                  a BIST pass followed by a checked pass, refused starts
-``bist_fault`` (two)      a stuck bit in one macro, then every macro faulty with a stuck bit,
-                          a coupling fault that only the solid background finds and a
-                          bridge that only the checkerboard finds, then walks over a node
-                          store whose next-valid bit is stuck at 1, and a looped walk in
-                          bank 1 held at its last step behind a full response queue
+``held_rows``             a BIST start and the STATUS and DROPPED reads while one to ten rows
+                          wait at a stalled result port, and a clear of bit 4 while the
+                          end-of-pass row waits there
+``bist_fault``            a stuck bit in one macro, then in another, then every macro faulty
+                          with a stuck bit, a coupling fault that only the solid background
+                          finds and a bridge that only the checkerboard finds, then walks
+                          over a node store whose next-valid bit is stuck at 1, and a looped
+                          walk in bank 1 held at its last step behind a full response queue
 ========================  ==================================================================
 
 The rows of a probe whose walk meets corrupt tables are not specified
