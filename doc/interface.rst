@@ -447,6 +447,16 @@ delays rows and never changes them or their order.
      - Refused and flagged in STATUS bit 3. The pass continues unchanged,
        after ``s_tuple_tready`` was low for the check.
      - ``bist``
+   * - BIST start after the last pass has closed, with rows of it still
+       waiting at a stalled result port
+     - Refused and flagged in STATUS bit 3. The rows leave intact once
+       ``m_result_tready`` rises, and idle reads 1 after them.
+     - ``held_rows``
+   * - Write-1-to-clear of STATUS bit 4 while an end-of-pass row with a
+       nonzero count waits at a stalled result port
+     - Bit 4 and DROPPED keep their values until the row is sent. Bit 4 is
+       then set, and DROPPED holds the row's count.
+     - ``held_rows``
    * - BIST start on an idle engine, with a tuple offered after the CONTROL
        write is acknowledged
      - BIST runs first. The tuple is accepted after BIST, as the first tuple
