@@ -454,8 +454,8 @@ delays rows and never changes them or their order.
      - ``held_rows``
    * - Write-1-to-clear of STATUS bit 4 while an end-of-pass row with a
        nonzero count waits at a stalled result port
-     - Bit 4 and DROPPED keep their values until the row is sent. Bit 4 is
-       then set, and DROPPED holds the row's count.
+     - Bit 4 stays clear and DROPPED keeps its value until the row is sent.
+       Bit 4 is then set, and DROPPED holds the row's count.
      - ``held_rows``
    * - BIST start on an idle engine, with a tuple offered after the CONTROL
        write is acknowledged
