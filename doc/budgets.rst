@@ -89,6 +89,10 @@ Scan output                 ``scan_out``                                        
 Reset                       ``rst``                                                in         30%    300 ps
 ==========================  =====================================================  =========  =====  =========
 
+The top leaves ``sts_dropped`` and ``sts_drop_count`` unconnected, because it
+takes STATUS bit 4 and DROPPED from the end-of-pass row as it is sent on the
+result port. The front end still drives them within the Status budget.
+
 4. Bank
 =======
 
