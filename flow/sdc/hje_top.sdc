@@ -124,15 +124,15 @@ set_output_delay -min 0             {*}$core_side $result_out
 set_input_delay  -max $result_delay {*}$core_side [get_ports m_result_tready]
 set_input_delay  -min 0             {*}$core_side [get_ports m_result_tready]
 
-# The top alone finds its reference among its own registers, while flat
-# timing takes it from every register of the engine. On top-15 the flat
-# reference stood at 513.2 ps at SS against a mean insertion of 442.4 ps
-# for the top's own registers, and flat timing missed setup by 4.3 ps from
-# m_result_tready, the one input whose paths end in the top's own logic.
-# The top's flow stages (TOP_FLOW set) therefore time that input 80 ps
-# later, the 70.8 ps gap rounded up. Sign-off reads the budget as written.
+# The top alone finds its reference among its own registers and the
+# partitions' views, while flat timing takes it from every register of the
+# engine. On top-15 flat timing missed setup by 4.3 ps from
+# m_result_tready, the one input whose paths end in the top's own logic,
+# where the top alone read at least +24.9 ps, so the two references stood
+# at least 29.2 ps apart. The top's flow stages (TOP_FLOW set) therefore
+# time that input 30 ps later. Sign-off reads the budget as written.
 if {[info exists ::env(TOP_FLOW)]} {
-  set_input_delay -max [expr {$result_delay + 80}] {*}$core_side [get_ports m_result_tready]
+  set_input_delay -max [expr {$result_delay + 30}] {*}$core_side [get_ports m_result_tready]
 }
 
 # Register port
