@@ -44,11 +44,11 @@ the following table (ORFS synthesis at the slow corner, macros excluded,
 before scan and placement buffers). Section 10.1 gives the final counts.
 
 =============  ========  ======================  ============================
-Level          Plan      First synthesis         Current (release-1.0)
+Level          Plan      First synthesis         Current (release-1.1)
 =============  ========  ======================  ============================
 ``hje_bank``   21,000    25,913 (32 contexts)    22,618 (16 contexts)
 ``hje_front``  19,000    53,843                  43,326 (reorder by compare)
-``hje_top``    12,000    10,063                  10,196
+``hje_top``    12,000    10,063                  10,249
 =============  ========  ======================  ============================
 
 The bank at 32 walker contexts was 4,900 cells over its plan, and 16 contexts
@@ -58,7 +58,7 @@ probe in eight tuples and a walk takes about ten cycles. The front end's
 reorder unit is larger than planned because it tracks 128 sequence numbers
 against 128 buffer entries, and its planned size is corrected in section 10.1
 to about 39,000 cells without buffers and ties. The routed engine holds
-180,952 cells rather than the 115,000 planned (section 10.1, release-1.0).
+158,702 cells rather than the 115,000 planned (section 10.1, release-1.1).
 Everything seen at the ports and registers,
 including the row formats, is specified in "Rionegro-HJE Interface".
 
@@ -577,47 +577,45 @@ those of the ORFS netlist without macros, as the sign-off size check counts
 them, once in all and once without buffers (``BUF*``) and tie cells
 (``TIEHI``, ``TIELO``). The top's own cells exclude its five partitions.
 Final cells are those of the routed database without fillers and taps
-(``FLOW FINAL``). The release run release-1.0 synthesised every level again
-from an empty build folder, and its synthesised counts equal those of the
-earlier netlists. Sign-off keeps the synthesised counts in
+(``FLOW FINAL``). The release run release-1.1 synthesised every level again
+from an empty build folder. Sign-off keeps the synthesised counts in
 ``runs/signoff.csv``, and ``runs/runs.csv`` holds the final cells of every
-level of release-1.0.
+level.
 
 =====================  ========  ===========  ==============  ========  ===========
 Level                  Plan      Synthesised  Without         Final     Run
                                               buffers, ties
 =====================  ========  ===========  ==============  ========  ===========
-``hje_bank``           21,000    22,618       19,532          29,898    release-1.0
-``hje_front``          19,000    43,326       38,993          47,110    release-1.0
-``hje_top`` own        12,000    10,196       9,372           14,250    release-1.0
-Engine, four banks     115,000   143,994      126,493         180,952   release-1.0
+``hje_bank``           21,000    22,618       19,532          24,732    release-1.1
+``hje_front``          19,000    43,326       38,993          45,742    release-1.1
+``hje_top`` own        12,000    10,249       9,385           14,032    release-1.1
+Engine, four banks     115,000   144,047      126,506         158,702   release-1.1
 =====================  ========  ===========  ==============  ========  ===========
 
 The bank first synthesised to 25,913 cells with 32 walker contexts
 (bank-01). ``WALKERS`` was then set to 16, the lowest legal value and the one
 nearest 21,000 cells. At 16 contexts the bank synthesises to 22,618 cells, and
-to 19,532 without buffers and ties (release-1.0). That is within 8% of its plan
+to 19,532 without buffers and ties (release-1.1). That is within 8% of its plan
 either way, so the planned size of 21,000 cells stands for the bank at
 ``WALKERS`` = 16. The throughput, latency and walk step are unchanged at 16
-contexts (section 5.3). The final bank holds 7,280 cells more than its
-netlist. Of these, 5,539 are hold buffers, and about 3,900 of them drive
-scan inputs on shift paths (release-1.0).
+contexts (section 5.3). The final bank holds 2,114 cells more than its
+netlist, 382 of them hold buffers (release-1.1).
 
 The front end is twice its plan, and its planned size is corrected here to
 about 39,000 cells. The reorder unit alone synthesises to 26,339 cells
-(release-1.0), more than the whole planned front end. It keeps state for 128
+(release-1.1), more than the whole planned front end. It keeps state for 128
 sequence numbers, and each of its 128 match-buffer entries carries its
 sequence number and link, so that the rows of a probe are found by compare
 rather than through list heads read by four 128-way ports. That first form
 synthesised to 53,775 cells, with a retirement loop about 1.6 ns deep
 ("Rionegro-HJE Design Review", finding I-1). The retirement logic is also
 pipelined so that the issue decision reads only registers (front-03).
-In release-1.0 placement removes 4,295 of the 4,326 synthesis buffers and keeps
-the 31 that drive a port. Clock tree, hold and setup repair then add 4,884
-cells between placement and the final database (42,226 to 47,110).
+In release-1.1 placement removes 4,295 of the 4,326 synthesis buffers and keeps
+the 31 that drive a port. Clock tree, hold and setup repair then add 4,190
+cells between placement and the final database (41,552 to 45,742).
 
 The top's own logic is under its plan. The engine therefore holds about
-126,000 logic cells and 181,000 final cells, against 115,000 planned, and its
+127,000 logic cells and 159,000 final cells, against 115,000 planned, and its
 outlines below are derived from the measured cell area, not from the plan.
 
 Each partition outline is computed by its floorplan script from the cell area
@@ -663,8 +661,8 @@ and its width follows from 56% utilisation (release-1.0).
 The measured cell area of the front end is nearly twice the planned 3,040 um2,
 so its outline is 35 um wider and 25 um taller than planned. The bank's cell
 area is 4% over its plan, and its height is set by the node macros, so it is
-8 um wider and 5 um lower. After routing the bank stands at 60.2% utilisation
-and the front end at 61.4% (release-1.0).
+8 um wider and 5 um lower. After routing the bank stands at 58.1% utilisation
+and the front end at 60.6% (release-1.1).
 
 Inside a bank, two node macros stand on each long side with their pins facing
 the logic column. The head table stands at the south end of the column and the

@@ -52,3 +52,6 @@ bank-15,hje_bank,GDS and views; signoff,24758,105.8 x 174.7,58.1,1.4,3.4,0.0,99.
 bank-16,hje_bank,GDS and views; signoff,24732,105.8 x 174.7,58.1,1.5,17.1,0.0,125.0,7.3,0,0,SIGNOFF FAIL on record only (figures moved from record-1's); 382 hold buffers
 front-17,hje_front,GDS and views; signoff --record,45742,134.9 x 96.7,60.6,12.4,10.45,0.0,119.3,7.07,0,0,SIGNOFF PASS (27 checks); close-stage repair margin 30 ps; 2501 hold buffers
 top-15,hje_top,synthesis to GDS on bank-16 and front-17 views; signoff --record,14336,231.3 x 475.5,82.3,1.1,24.9,0.0,196.3,10.6,0,0,SIGNOFF PASS (29 checks); IR 1.95%; flat timing -4.3 ps at m_result_tready
+release-1.1 bank,hje_bank,synthesis to GDS and views from an empty build folder (files of 772591d); signoff --release,24732,105.8 x 174.7,58.1,1.5,17.1,0.0,125.0,7.3,0,0,SIGNOFF PASS (28 checks under --release); netlist equal to bank-16
+release-1.1 front,hje_front,synthesis to GDS and views from an empty build folder (files of 772591d); signoff --release,45742,134.9 x 96.7,60.6,12.4,10.45,0.0,119.3,7.07,0,0,SIGNOFF PASS (28 checks under --release); ECO database equal to front-17
+release-1.1 top,hje_top,synthesis to GDS on the release partitions' views (commit fc28d58: status mend and 30 ps flow margin at m_result_tready); signoff --release,14032,231.3 x 475.5,82.2,3.2,34.3,0.0,202.1,6.7,0,0,SIGNOFF PASS (30 checks under --release); IR 1.94%; flat timing +10.5/+6.7 ps
