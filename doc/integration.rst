@@ -14,12 +14,13 @@ channel, and the register port, clocks, resets and test pins are on the south
 edge. Its function at the ports is specified in "Rionegro-HJE Interface".
 
 Every figure below names the run it comes from. The figures are those of the
-final databases of the release run release-1.0, which built ``hje_bank``,
-``hje_front`` and ``hje_top`` from an empty build folder at commit 8b847d1.
-Its front end has the same final netlist and DEF as front-15. Run records are
+final databases of the release run release-1.1, which built ``hje_bank``,
+``hje_front`` and ``hje_top`` from an empty build folder, the partitions
+from the files of commit 772591d and the top from those of commit fc28d58.
+Its bank has the same final netlist as bank-16. Run records are
 kept in ``runs/``, with the run table ``runs/runs.csv`` and the sign-off
 figures ``runs/signoff.csv``. Where a figure still comes from an older run,
-the text or table names that run. Every level of release-1.0 is signed off
+the text or table names that run. Every level of release-1.1 is signed off
 under ``signoff run --release``, with 28 checks for the bank, 28 for the front
 end and 30 for the top.
 
@@ -34,7 +35,7 @@ therefore every power and IR-drop figure of this document.
 2.1 Outline
 -----------
 
-The engine is a rectangle of 231.282 x 475.470 um (109,968 um2, release-1.0),
+The engine is a rectangle of 231.282 x 475.470 um (109,968 um2, release-1.1),
 so sixteen engines take 1.760 mm2. The derivation from the partition outlines
 is in "Rionegro-HJE Specification", section 10. The engine routes signals on M2
 to M7 and carries its supply mesh on M8 and M9, so it uses every routing layer
@@ -96,7 +97,7 @@ Clock        Functional and BIST   Shift     Clocks
 Setup uncertainty is 30 ps and hold uncertainty 10 ps in every mode. The clock
 pins are driven, for timing, by ``BUFx4_ASAP7_75t_R``. Each clock is one tree
 from its south pin. ``clk`` reaches the five partition clock pins and the top's
-own 1,994 flip-flops, ``reg_clk`` the register port's 80 (release-1.0), and
+own 2,027 flip-flops, ``reg_clk`` the register port's 80 (release-1.1), and
 every partition balances its own tree below its pin.
 
 The port budgets of section 5 count from the mean clock arrival at the
@@ -110,7 +111,7 @@ for ``reg_clk``, 500 ps in shift).
 The values of this table come from ``build/handoff/<level>/clocks.txt``,
 which ``make handoff`` writes with the project's clock script
 (``flow/scripts/handoff_clocks.tcl``) from each level's final database and
-its extracted parasitics, for release-1.0. A clock pin's
+its extracted parasitics, for release-1.1. A clock pin's
 latency there is its rising arrival midway between the early and late
 paths. The offset is the largest distance of a port register from the mean
 over the flip-flops of its clock, which is the arrival that the port budgets
@@ -120,35 +121,35 @@ their own insertion is inside their views.
 =============  ===========================================  =============  =============  ===========
 Level          Figure                                       SS             FF             Run
 =============  ===========================================  =============  =============  ===========
-``hje_top``    ``clk`` insertion at own flip-flops, min,    463.5, 479.5,  292.7, 302.6,  release-1.0
-               mean, max                                    502.4 ps       323.1 ps
-``hje_top``    ``clk`` at port registers, mean at inputs    480.3 and      302.2 and      release-1.0
-               and at outputs, and offset                   480.1 ps,      302.5 ps,
-                                                            11.1 ps        8.9 ps
-``hje_top``    ``reg_clk`` insertion, min, mean, max        187.1, 188.8,  126.7, 127.9,  release-1.0
-                                                            190.2 ps       129.4 ps
-``hje_top``    ``reg_clk`` at port registers, offset        1.8 ps         1.5 ps         release-1.0
-``hje_top``    ``clk`` at the five partition clock pins,    206.4 to       140.9 to       release-1.0
-               min to max                                   234.4 ps       168.9 ps
-``hje_bank``   ``clk`` at flip-flops below its pin, min,    241.4, 254.4,  150.2, 158.5,  release-1.0
-               mean, max                                    270.4 ps       167.8 ps
-``hje_bank``   ``clk`` at macro pins below its pin          246.3 to       152.5 to       release-1.0
-               (estimate)                                   272.6 ps       168.8 ps
-``hje_bank``   ``clk`` at port registers, offset            12.5 ps        7.6 ps         release-1.0
-``hje_front``  ``clk`` at flip-flops below its pin, min,    270.8, 300.9,  161.6, 183.5,  release-1.0
-               mean, max                                    322.7 ps       202.2 ps
-``hje_front``  ``clk`` at macro pins below its pin          314.9 to       189.9 to       release-1.0
-               (estimate)                                   321.6 ps       195.1 ps
-``hje_front``  ``clk`` at port registers, offset            29.5 ps        21.8 ps        release-1.0
+``hje_top``    ``clk`` insertion at own flip-flops, min,    445.0, 469.1,  279.2, 293.6,  release-1.1
+               mean, max                                    494.4 ps       315.1 ps
+``hje_top``    ``clk`` at port registers, mean at inputs    468.4 and      292.0 and      release-1.1
+               and at outputs, and offset                   468.0 ps,      291.9 ps,
+                                                            11.0 ps        8.4 ps
+``hje_top``    ``reg_clk`` insertion, min, mean, max        195.3, 198.1,  133.0, 135.4,  release-1.1
+                                                            199.8 ps       136.8 ps
+``hje_top``    ``reg_clk`` at port registers, offset        2.8 ps         2.3 ps         release-1.1
+``hje_top``    ``clk`` at the five partition clock pins,    180.2 to       120.9 to       release-1.1
+               min to max                                   210.5 ps       150.7 ps
+``hje_bank``   ``clk`` at flip-flops below its pin, min,    251.5, 264.1,  154.2, 163.7,  release-1.1
+               mean, max                                    280.7 ps       175.5 ps
+``hje_bank``   ``clk`` at macro pins below its pin          211.5 to       130.0 to       release-1.1
+               (estimate)                                   244.4 ps       153.1 ps
+``hje_bank``   ``clk`` at port registers, offset            15.8 ps        11.0 ps        release-1.1
+``hje_front``  ``clk`` at flip-flops below its pin, min,    282.5, 317.0,  172.2, 195.0,  release-1.1
+               mean, max                                    336.9 ps       211.4 ps
+``hje_front``  ``clk`` at macro pins below its pin          270.2 to       162.4 to       release-1.1
+               (estimate)                                   277.6 ps       170.4 ps
+``hje_front``  ``clk`` at port registers, offset            29.0 ps        21.8 ps        release-1.1
 =============  ===========================================  =============  =============  ===========
 
-The front end's input registers spread furthest from its mean (29.5 ps at
-SS, release-1.0), against the 50 ps that sign-off allows. The top's port
-registers lie within 11.1 ps of the top's mean (release-1.0).
+The front end's input registers spread furthest from its mean (29.0 ps at
+SS, release-1.1), against the 50 ps that sign-off allows. The top's port
+registers lie within 11.0 ps of the top's mean (release-1.1).
 
 Flat timing of the engine, with the partitions' netlists and parasitics in
 place of their views, passes in the func, bist and shift modes at SS and FF,
-with setup +0.7 ps inside the front end and hold +6.1 ps (release-1.0).
+with setup +10.5 ps inside the front end and hold +6.7 ps (release-1.1).
 
 The tuple inputs are captured inside the front end, whose registers are
 clocked later than the mean of the table. The top's flow keeps 20 ps of hold
@@ -218,8 +219,8 @@ none         ``rst_n``, ``reg_rst_n``                   1.0 ns to the           
                                                         synchroniser
 ===========  =========================================  ======================  ========  ======================
 
-The timing sign-off of release-1.0 on the partition views reads setup +33.0 ps
-at SS and hold +11.3 ps at FF over every mode, the tuple, result and register
+The timing sign-off of release-1.1 on the partition views reads setup +34.3 ps
+at SS and hold +6.7 ps at FF over every mode, the tuple, result and register
 ports included. The top's own scan outputs are held at 0 by ``test_mode``
 outside shift (since top-06), so their functional budget is met. Flat timing is
 given in section 3. How much of the partitions' port budgets the routed design
@@ -265,19 +266,18 @@ because the macro power rests on assumed figures and the typical-only Liberty.
 Level                        Power      Of which  IR drop VDD  IR drop VSS  Share of  Run
                                         macros                              3%
 ===========================  =========  ========  ===========  ===========  ========  ==============
-``hje_bank``, each of four   48.43 mW   38.6 mW   0.61%        0.69%        0.75%     release-1.0
-``hje_front``                41.25 mW   26.2 mW   0.52%        0.74%        0.75%     release-1.0
-``hje_top``, own logic       5.83 mW              1.95%        1.82%        2.25%     release-1.0
-Engine                       240.8 mW                                       3%        release-1.0
+``hje_bank``, each of four   48.12 mW   38.6 mW   0.61%        0.69%        0.75%     release-1.1
+``hje_front``                41.18 mW   26.2 mW   0.52%        0.67%        0.75%     release-1.1
+``hje_top``, own logic       5.65 mW              1.94%        1.81%        2.25%     release-1.1
+Engine                       239.31 mW                                      3%        release-1.1
 ===========================  =========  ========  ===========  ===========  ========  ==============
 
-The drops of the levels add. In release-1.0 the top's worst drop on VDD lies
-over the front end (x = 72.5 um, y = 237.2 um), 1.95% against its 2.25% share,
-and on VSS over bank 2 (1.82%). Adding the worst drop of either partition on
-the same rail, 0.61% on VDD in the bank and 0.74% on VSS in the front end,
-bounds the engine at 2.56% on each rail, within its 3%. The front end's worst
-drop lies at the clock buffer of its ``u_match1`` macro, 0.01% inside its share
-(release-1.0). The top's figure of the engine's power counts each partition by
+The drops of the levels add. In release-1.1 the top's worst drop on VDD lies
+over the front end (x = 72.5 um, y = 237.2 um), 1.94% against its 2.25% share,
+and on VSS over bank 2 (1.81%). Adding the worst drop of either partition on
+the same rail, 0.61% on VDD in the bank and 0.69% on VSS in the bank, bounds
+the engine at 2.55% on VDD and 2.50% on VSS, within its 3%. The front end's
+worst drop lies at the clock buffer of its ``u_match1`` macro (release-1.1). The top's figure of the engine's power counts each partition by
 its view, so the partitions' own figures above are the measured ones, and the
 top's own logic is the engine's figure less four banks and the front end.
 
@@ -304,31 +304,31 @@ Total                                 58.0 mW
 The engine has 133 scan chains, each inside one partition or the top and
 inside one clock domain, with at most 300 flip-flops. They are assigned to the
 scan pins as the following table shows. The partition chains are those that
-the scan check traced in the final netlists of release-1.0, and the top's are
-those that the flow of release-1.0 stitched. The chains of the final
+the scan check traced in the final netlists of release-1.1, and the top's are
+those that the flow of release-1.1 stitched. The chains of the final
 netlists, flop by flop, and which of them invert, are in "Rionegro-HJE Scan
 Chain Map".
 
 =======  ======  ===========  ===========  =====  =============  ===========
 Bits     Chains  Owner        Clock        Flops  Flops a chain  Run
 =======  ======  ===========  ===========  =====  =============  ===========
-23:0     24      ``u_front``  ``clk``      6448   255 to 270     release-1.0
-47:24    24      ``u_bank0``  ``clk``      5338   209 to 223     release-1.0
-71:48    24      ``u_bank1``  ``clk``      5338   209 to 223     release-1.0
-95:72    24      ``u_bank2``  ``clk``      5338   209 to 223     release-1.0
-119:96   24      ``u_bank3``  ``clk``      5338   209 to 223     release-1.0
-131:120  12      top          ``clk``      1994   at most 167    release-1.0
-132      1       top          ``reg_clk``  80     80             release-1.0
+23:0     24      ``u_front``  ``clk``      6448   261 to 269     release-1.1
+47:24    24      ``u_bank0``  ``clk``      5338   209 to 223     release-1.1
+71:48    24      ``u_bank1``  ``clk``      5338   209 to 223     release-1.1
+95:72    24      ``u_bank2``  ``clk``      5338   209 to 223     release-1.1
+119:96   24      ``u_bank3``  ``clk``      5338   209 to 223     release-1.1
+131:120  12      top          ``clk``      2027   at most 169    release-1.1
+132      1       top          ``reg_clk``  80     80             release-1.1
 =======  ======  ===========  ===========  =====  =============  ===========
 
 Shift runs at 100 MHz on both clocks, with ``scan_en`` at 1 and ``test_mode``
 at 1. ``test_mode`` turns on the test enable of every clock gate and passes the
 partition chains to ``scan_out[119:0]``, which the top holds low otherwise.
 Chain 132 shifts on ``reg_clk``, so the tester pulses both clocks. One load
-takes 270 shift cycles, the longest chain (release-1.0). No chain holds a
+takes 269 shift cycles, the longest chain (release-1.1). No chain holds a
 lockup latch. In the functional and BIST modes ``test_mode``, ``scan_en`` and
-``scan_in`` must be 0. The scan shift simulation of release-1.0 shifted
-patterns through all 133 chains of its final netlists (1,503 shift cycles) and
+``scan_in`` must be 0. The scan shift simulation of release-1.1 shifted
+patterns through all 133 chains of its final netlists (1,499 shift cycles) and
 passed.
 
 8. BIST
@@ -348,10 +348,10 @@ follows ("Rionegro-HJE Interface", sections 4 and 6).
    "Rionegro-HJE BIST Macro Map" (bits 7b to 7b + 6 for bank b, bits 28 to 31
    for the front end).
 
-One run took 5,210 ``clk`` cycles in the testbench of release-1.0, from the
+One run took 5,210 ``clk`` cycles in the testbench of release-1.1, from the
 start write to the STATUS read that showed bit 2, against the specification's
 40,000 (bench figure ``bist_cycles``, all 32 macros good). On the final
-netlists of release-1.0 (``make bist-gate``, zero delay, 1.0 ns clock) the
+netlists of release-1.1 (``make bist-gate``, zero delay, 1.0 ns clock) the
 same pass took 5,198 cycles, all 32 macros good, and with macro 17 made faulty
 that macro alone read bad.
 March C- is 10 operations on each of 256 addresses for each of two
