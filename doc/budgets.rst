@@ -173,12 +173,12 @@ split here. The table is generated (``doc/budget_use.rst``, by
 
 .. include:: budget_use.rst
 
-The table above comes from release-1.0 (``make budget-use`` in the release
-build folder, commit 8b847d1). Every group meets timing, the worst with
-109.1 ps of slack (the tuple input, 611 ps of 500 outside, which holds the
-capturing register's clock insertion, see above). Over their budgets with
-slack left are the BIST results of banks 0 and 2 (264 and 255 ps of 250
-inside) and bank 0's reset (301 ps of 300 outside). In top-08 with
+The table above comes from release-1.1 (``make budget-use`` in the release
+build folder, top at commit fc28d58). Every group meets timing, the worst with
+52.5 ps of slack (bank 2's reset, 369 ps of 300 outside). Over their budgets
+with slack left are the resets of banks 0, 2 and 3 (304, 369 and 352 ps of
+300 outside) and the tuple input (643 ps of 500 outside, which holds the
+capturing register's clock insertion, see above). In top-08 with
 front-12 and bank-11 the front end's responses had missed by 134.2 ps,
 behind 1.32 ns of slew at the front end's pin, which the limit on partition
 inputs at the top's global route removed ("Rionegro-HJE Design Review",

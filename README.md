@@ -18,80 +18,66 @@ macros. The specification is `doc/spec.rst`, the port and register behaviour
 uses `doc/budgets.rst`, the integration datasheet `doc/integration.rst`, the
 design review `doc/design_review.rst`, and the scan chain and BIST macro maps
 `doc/scan_chains.rst` and `doc/bist_macros.rst`, which `make scan-docs`
-generates from final netlists (last run on those of release 1.0, where it
-wrote the maps unchanged).
+generates from final netlists (last run on those of release 1.1).
 
-![Top level after routing, release 1.0](runs/release-1.0-top.png)
+![Top level after routing, release 1.1](runs/release-1.1-top.png)
 
 ## Status
 
-Release 1.1, which recovers the power and area that hold repair spent in
-release 1.0, is in progress on the frozen RTL; it changes the flow only.
-The readings behind it are in `runs/hold-1.rst`: of the bank's 5,539 hold
-buffers (record-1), 3,692 served scan inputs, where chain links between
-clock leaves read up to 32 ps of derated skew, and about 1,570 served
-macro inputs, clocked after the flops that feed them. The flow of commit
-fb799c5 orders every partition's scan chains along the clock tree, clocks
-each macro two tree levels above its nearest leaf, repairs no hold before
-the tree, sets each stage's hold margin from the measured gap to the next,
-and keeps a 10 ps margin at the port budgets that sign-off's reference
-register needs (`flow/scripts/port_hold.tcl`). Commit 73ffe1d gives the
-front end's close stage a resizer repair margin of 30 ps (`runs/front-17.rst`).
+Release 1.1 is made: every level is signed off under `signoff run
+--release` (record `runs/release-1.1.rst`). It recovers the power and area
+that hold repair spent in release 1.0, and mends the status that the top
+reports while rows wait at its result port.
 
-The engine was rebuilt on that flow from an empty build folder on
-2026-12-24 (00:51 to 05:30 UTC; the front end's ECO and close ran again
-after commit 73ffe1d) and each level judged by `signoff run --record`,
-which wrote `runs/signoff.csv`. No `--release` run has been made, and the
-release build from a clean checkout is still to come.
+- Flow (commit fb799c5, readings in `runs/hold-1.rst`): every partition's
+  scan chains follow the clock tree, each macro is clocked two tree levels
+  above its nearest leaf, no hold is repaired before the tree, each stage's
+  hold margin comes from the measured gap to the next, and the port budgets
+  keep the 10 ps margin that sign-off's reference register needs
+  (`flow/scripts/port_hold.tcl`). The front end's close stage repairs with
+  a 30 ps margin (commit 73ffe1d, `runs/front-17.rst`).
+- Status (commit 338b7e0): idle, for STATUS bit 0 and for the BIST start
+  check, also waits for the top's result stage to be empty, and STATUS bit
+  4 and DROPPED are taken from the end-of-pass row in the cycle it is sent
+  on `m_result`. The bench run `held_rows` fails on the RTL before the mend
+  and passes after it. The front end's `sts_dropped` and `sts_drop_count`
+  are left unconnected at the top, so the laid-out front end is unchanged.
+- Top flow (commit fc28d58): the top's own stages time `m_result_tready`
+  30 ps later than its budget, since flat timing counts the budgets from
+  every register of the engine and top-15 missed flat setup by 4.3 ps there.
 
-- Bank (bank-16, equal byte for byte in this rebuild on another machine):
-  SIGNOFF PASS, 27 checks; 24,732 cells (29,898 in release 1.0), 382 hold
-  buffers (5,539 in record-1), setup +17.1 ps at SS, hold +7.3 ps at FF,
-  IR 0.69%, power 48.12 mW at TT (48.43 mW). Scan shift through its 24
-  chains passes (longest 223).
-- Front end (front-17): SIGNOFF PASS, 27 checks; 45,742 cells (47,110),
-  2,501 hold buffers (4,035 in record-1), setup +10.45 ps at SS (+0.67 ps),
-  hold +7.07 ps at FF, IR 0.67%, power 41.18 mW (41.25 mW).
-- Top (top-15): SIGNOFF PASS, 29 checks; 14,336 cells (14,250), setup
-  +24.9 ps at SS, hold +10.6 ps at FF, IR 1.95% on VDD and 1.81% on VSS,
-  engine power 239.47 mW at TT (240.8 mW).
-- Engine: 159,006 cells (4 x 24,732, 45,742 and 14,336) against 180,952 in
-  release 1.0 and the target of at most 166,000.
-  Power by group, bank: clock network 2.056, registers 5.296,
-  combinational 2.123, macros 38.646 mW; front end: 3.182, 7.299, 4.525
-  and 26.171 mW; the top's own cells 1.295, 2.717 and 1.796 mW.
-- Own checks on these databases: four-state reset, scan shift at every
-  level (133 chains through the engine, longest 269), SRAM-pin slack
-  (worst 374.6 ps) and layout figures pass, each with its bad case
-  failing, and `make bist-gate` passes (5,198 cycles, all 32 macros good;
-  with macro 17 made faulty, macro 17 alone bad). Flat timing fails:
-  setup -4.3 ps at SS in func and bist (see Open; `runs/top-15.rst`).
+The engine was built on 2026-12-24 and 25 on a new machine, in a new
+checkout with an empty build folder. The partitions were built from the
+files of commit 772591d, which later commits leave unchanged, and repeat
+bank-16 and front-17 exactly. The top was built from those of commit
+fc28d58. Later commits change only documents and records.
 
-Release 1.0 is made: every level is signed off. It was built from commit
-8b847d1 in a clean clone with an empty build folder on 2026-12-23 (05:58
-to 09:16 UTC) and judged by `signoff run --release` on every level
-(record `runs/release-1.0.rst`).
-
-- Bank: SIGNOFF PASS, 28 checks; setup +13.7 ps, hold +6.1 ps, IR 0.69%,
-  29,898 cells, SLVT 1.1%.
-- Front end: SIGNOFF PASS, 28 checks; setup +0.67 ps at SS, hold +6.4 ps
-  at FF, IR 0.74%, 47,110 cells, SLVT 10.6%. Its final netlist and DEF are
-  equal to front-15's, whose ECO had been finished by hand; the ECO now runs
-  in one session.
-- Top: SIGNOFF PASS, 30 checks; setup +33.0 ps at SS, hold +11.3 ps at FF,
-  IR 1.95% on VDD and 1.82% on VSS against the top's 2.25%, drc and lvs
-  clean, 14,250 cells. top-13 had dropped 4.84% on VDD in a row whose rail
-  no strap reached (finding I-15, fixed in the top's floorplan, top-14).
+- Bank: SIGNOFF PASS, 28 checks; 24,732 cells (29,898 in release 1.0),
+  382 hold buffers (5,539 in record-1), setup +17.1 ps at SS, hold +7.3 ps
+  at FF, IR 0.69%, power 48.12 mW at TT.
+- Front end: SIGNOFF PASS, 28 checks; 45,742 cells (47,110), setup
+  +10.45 ps at SS (+0.67 ps), hold +7.07 ps at FF, IR 0.67%, power
+  41.18 mW.
+- Top: SIGNOFF PASS, 30 checks; 14,032 cells (14,250), setup +34.3 ps at
+  SS, hold +6.7 ps at FF, IR 1.94%, engine power 239.31 mW at TT
+  (240.8 mW), of which the 32 SRAM macros draw 180.8 mW.
+- Engine: 158,702 cells (4 x 24,732, 45,742 and 14,032) against 180,952 in
+  release 1.0.
 - Own checks on the release databases all pass, each with its bad case
-  failing: reset, scan shift at every level (133 chains, longest 270),
-  flat timing in three modes at SS and FF (setup +0.7 ps inside the front
-  end, hold +6.1 ps), SRAM-pin slack (worst 300.2 ps), layout figures and
-  `make bist-gate` (5,198 cycles, all 32 macros good).
+  failing: four-state reset, scan shift at every level (133 chains through
+  the engine, longest 269), flat timing in three modes at SS and FF (setup
+  +10.5 ps inside the front end, hold +6.7 ps), SRAM-pin slack (worst
+  374.6 ps), layout figures, and `make bist-gate` (5,198 cycles, all 32
+  macros good; with macro 17 made faulty, macro 17 alone bad).
+
+Release 1.0 (commit 8b847d1, `runs/release-1.0.rst`) stays buildable from
+its commit: bank setup +13.7 ps, front end +0.67 ps, top +33.0 ps, 180,952
+cells, 240.8 mW.
 
 Timing, power and IR figures rest on the kit's typical-only SRAM views and
-are estimates. `signoff/pending` is empty. The figures of this section and
-the table below are release 1.0's (commit 8b847d1) unless a line names
-another run.
+are estimates. The figures of this section and of the table below are
+release 1.1's, from the sign-off runs at commits a9ba433 (bank), ebedeeb
+(front end) and fc28d58 (top), unless a line names another run.
 
 The targets of the specification and the measured results are given in the
 following table.
@@ -101,80 +87,86 @@ following table.
 | Sustained throughput | at least 1.0 tuple per cycle | 1.0000 | bench `+test=workload` |
 | Probe latency, one-node hit | at most 20 cycles | 16 | bench `+test=latency` |
 | Walk step | at most 3 cycles | 3.00 | bench `+test=latency` |
-| BIST pass over 32 macros | under 40,000 cycles | 5,210 on the RTL, all 32 good; 5,198 on the final netlists (`make bist-gate`), all 32 good | bench `+test=bist`, release-1.0 |
-| Bank setup and hold | 0 ps | setup +13.7 ps at SS, hold +6.1 ps at FF, every mode, in sign-off | release-1.0 |
-| Bank static IR drop | at most 0.75% | 0.69% | release-1.0 |
-| Front-end setup and hold | 0 ps | setup +0.67 ps at SS, hold +6.4 ps at FF, every mode, in sign-off | release-1.0 |
-| Front-end static IR drop | at most 0.75% | 0.74% at one macro clock buffer | release-1.0 |
-| Top setup and hold | 0 ps | setup +33.0 ps at SS, hold +11.3 ps at FF, every mode, in sign-off on the partitions' views | release-1.0 |
-| Flat timing of the engine | 0 ps | setup +0.7 ps at SS, hold +6.1 ps at FF, func, bist and shift | release-1.0 (`make flat-timing`) |
-| Top static IR drop | at most 2.25% (the top's share of 3%) | 1.95% on VDD, 1.82% on VSS | release-1.0 |
-| SLVT share | at most 28% | bank 1.09%, front end 10.61%, top 1.94% | release-1.0 (`make layout-figures`) |
-| Starting utilisation | 56% | 56.0% at the floorplan of each partition | release-1.0 |
-| Channels between partitions | at most 10 um | 9.708 um | release-1.0 |
-| Die area | at most 110,100 um2 | 109,968 um2 (231.282 x 475.470 um) | release-1.0 |
-| Scan chain length | at most 300 | bank 223, front end 270, top 167 (133 chains shifted through the engine) | release-1.0 |
-| Line and branch coverage | at least 90% | bank 100% and 100%, front end 100% and 99.68%, top 99.84% and 99.61% | release-1.0 |
-| Mutants caught | 85% and 70% | bank 30/30 and 19/20, front end 28/30 and 18/20, top 28/30 and 18/20 | release-1.0 |
-| Cells | about 115,000 | 180,952 final (4 x 29,898, 47,110 and 14,250) | release-1.0 |
+| BIST pass over 32 macros | under 40,000 cycles | 5,210 on the RTL, all 32 good; 5,198 on the final netlists (`make bist-gate`), all 32 good | bench `+test=bist`, release-1.1 |
+| Bank setup and hold | 0 ps | setup +17.1 ps at SS, hold +7.3 ps at FF, every mode, in sign-off | release-1.1 |
+| Bank static IR drop | at most 0.75% | 0.69% | release-1.1 |
+| Front-end setup and hold | 0 ps | setup +10.45 ps at SS, hold +7.07 ps at FF, every mode, in sign-off | release-1.1 |
+| Front-end static IR drop | at most 0.75% | 0.67% | release-1.1 |
+| Top setup and hold | 0 ps | setup +34.3 ps at SS, hold +6.7 ps at FF, every mode, in sign-off on the partitions' views | release-1.1 |
+| Flat timing of the engine | 0 ps | setup +10.5 ps at SS, hold +6.7 ps at FF, func, bist and shift | release-1.1 (`make flat-timing`) |
+| Top static IR drop | at most 2.25% (the top's share of 3%) | 1.94% on the worse rail | release-1.1 |
+| SLVT share | at most 28% | bank 1.46%, front end 12.43%, top 3.17% | release-1.1 (`make layout-figures`) |
+| Starting utilisation | 56% | 56.0% at the floorplan of each partition | release-1.0, release-1.1 |
+| Channels between partitions | at most 10 um | 9.708 um | release-1.1 |
+| Die area | at most 110,100 um2 | 109,968 um2 (231.282 x 475.470 um) | release-1.1 |
+| Scan chain length | at most 300 | bank 223, front end 269, top 169 (133 chains shifted through the engine) | release-1.1 |
+| Line and branch coverage | at least 90% | bank 100% and 100%, front end 100% and 99.68%, top 99.84% and 99.61% | release-1.1 |
+| Mutants caught | 85% and 70% | bank 30/30 and 19/20, front end 28/30 and 18/20, top 28/30 and 18/20 | release-1.1 |
+| Cells | about 115,000 | 158,702 final (4 x 24,732, 45,742 and 14,032) | release-1.1 |
 
 Closed:
 
 - the specification and review table, both Murphi models, the RTL of every
   level at full size, and the testbench with its figures;
+- the status of rows held at the result port: idle and the BIST start check
+  wait for the result stage, and STATUS bit 4 and DROPPED follow the
+  end-of-pass row as it is sent (bench run `held_rows`, which fails on the
+  RTL before commit 338b7e0);
+- the bounds that the interface and specification had left open:
+  `crd_oldest`'s lag, the bank's port handshakes, reset entry, status read
+  timing, the BIST check's stall and the row rate;
 - constraints in three modes with port budgets, and the report of how much
-  of each budget the routed design uses (`make budget-use` on the release,
-  every group met, worst +109.1 ps);
+  of each budget the routed design uses (`make budget-use` on release 1.1, every group met, worst +52.5 ps);
 - the project's own checks, each seen to fail on its bad case: the
   floorplan and scan check, the four-state reset check, the scan shift
   simulation, SRAM-pin slack, flat timing, layout figures (with the rail
   feed of every level), the gate-level BIST pass and the budget report;
 - the hand-off views (`make handoff`) and the scan chain and BIST macro
-  maps, on the release databases;
-- sign-off of every level under `--release` (release-1.0);
+  maps (`make scan-docs`), on the release 1.1 databases;
+- sign-off of every level under `--release` (release-1.1, and release-1.0
+  before it);
 - the top's IR drop (finding I-15), lvs (finding I-13) and slew (finding
   I-14), flat timing of the engine in every mode at both corners (finding
   I-11), and the front end's ECO in one session (RSZ-0074 retry);
-- CI, which passed in 15 min 31 s on a clean clone of 1a883e5 with an
-  empty HOME.
+- CI, which passed in 17 min 58 s on a clean clone of ebedeeb with an
+  empty HOME, on a machine busy with the front end's layout.
 
 Open:
 
-- Release 1.1 (see above). Flat timing of the engine on the new
-  databases misses setup at SS in func and bist by 4.3 ps on 27 paths from
-  the input port `m_result_tready` into the result stage's FIFO at the top
-  (`runs/top-15.rst`, section 3): flat timing counts the input budgets
-  from the mean clock arrival of every register of the engine (513.2 ps),
-  the top alone from its own 2,074 flops. The top's flow has no margin for
-  this; it is the next change. Still to run on the new flow: the release
-  build from a clean checkout and `signoff run --release` on each level,
-  `make budget-use`, `make scan-docs`, `make handoff`, the final counts of
-  specification section 10.1, and CI on the commits after 53f877b.
+- `runs/signoff.csv` holds top-15's figures for the top, not release
+  1.1's: no `--record` run was made on the release top, whose record check
+  passed within 2% of them.
+- The release build was made level by level with the stages of `make
+  signoff`, not by one `make signoff`, and it was not repeated. Its top was
+  synthesised at one thread, where `make signoff` uses eight; whether the
+  netlists are equal was not checked.
+- The top's margin at `m_result_tready` (30 ps) is taken from top-15's
+  readings. The flow cannot see flat timing's reference, so a later build
+  can need a different margin; `make flat-timing` is the check.
+- In `sts_idle` at the top, the term `!res_valid` is implied by the front
+  end's own idle timing, and in the result stage's `empty` the FIFO term by
+  the output register. Mutants that hold either at 1 could not be caught by
+  any test.
+- The front end's `sts_dropped` and `sts_drop_count` outputs stay in the
+  laid-out partition, unconnected at the top.
 - The front end's tuple inputs keep a hold budget of -12 ps, and
   `port_hold.tcl` adds 10 ps at the registers within 30 ps of hold from
   input ports; behind the input ports 273 of the front end's registers
-  hold 842 hold buffers in front-17. Neither margin was changed.
+  hold 842 hold buffers. Neither margin was changed.
+- The front end's census lists 30 collar register inputs (`u_match0`
+  `func_wdata_q`) with no hold check. They were not investigated.
 - Power by group (clock network, registers, combinational, macros) stands
-  for release 1.0 only on the bank (record-1); the front end's and the
-  top's were not recorded before their databases were lost, so only their
-  totals are compared.
+  for release 1.0 only on the bank (record-1), so only the totals of the
+  front end and the top are compared.
 - Surviving mutants above the bars: bank 1 of 20 control mutants, front
   end 2 of 30 and 2 of 20, top 2 of 30 and 2 of 20. Specification section
   13.4 gives the reason for each; two of them (front end 101, top 95) can
   change an output that no test within the interface reaches. The bench
   case that now catches top mutant 94 depends on a three-cycle window of
   the present pipeline.
-- The release is not repeated to the last figure on another machine. A
-  second build from an empty folder (record-1, commit f0cd339, same flow)
-  gave SIGNOFF PASS at every level, and all own checks passed. The front
-  end came out equal to the release. The bank differed after
-  placement (29,902 cells against 29,898; setup +15.6 ps, hold +6.1 ps).
-  The top, built on those bank views, differed too (14,226 cells; setup
-  +31.0 ps, hold +9.0 ps). `runs/signoff.csv` holds record-1's figures,
-  since signoff records only in a run of its own (`runs/release-1.0.rst`,
-  section 7).
-- The engine holds 180,952 cells against the 115,000 planned
+- The engine holds 158,702 cells against the 115,000 planned
   (specification section 10.1).
+- `signoff/pending` is empty.
 
 ## Hand-off
 
@@ -196,11 +188,13 @@ The test command, which CI runs through `.ci/run`, is:
 It runs `signoff run --only lock,design,bench,mutants` on every level, the
 bank's flow through global placement with the floorplan and scan check, and
 `signoff run --early` on the placed bank and on the synthesised front end and
-top, then the four-state reset simulation. On a clean clone of commit b4b5cc9
-with an empty HOME, `.ci/run` passed in 13 min 49 s; the own BIST
-check ran beside its first three minutes (on 1a883e5, 15 min 31 s; on acd4c03, 11 min 25 s on
-an otherwise idle machine). Later commits change only records and the
-README.
+top, then the four-state reset simulation. On a clean clone of commit ebedeeb
+with an empty HOME, `.ci/run` passed in 17 min 58 s, beside the front end's
+layout on eight cores (on b4b5cc9, 13 min 49 s; on acd4c03, 11 min 25 s on
+an otherwise idle machine). Later commits change the top flow's margin at
+`m_result_tready`, which applies only where the top's flow stages set
+`TOP_FLOW` and so not in CI's early check, and otherwise only documents
+and records.
 
 Other targets are given in the following table.
 
