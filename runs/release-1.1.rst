@@ -111,9 +111,10 @@ Level          Clock    Registers  Combinational  Macros
 
 The surviving mutants are those of the specification's section 13.4: bank
 93, front end 19, 28, 95 and 101, top 19, 25, 91 and 95. The record
-check compared each run with ``runs/signoff.csv`` and passed. For the top
-that file holds top-15's figures, since no ``--record`` run was made on
-this build. Layout: ``runs/release-1.1-top.png``.
+check compared each run with ``runs/signoff.csv`` and passed, for the top
+against top-15's figures. A further run of the top with ``--record``
+(cores 0 to 9, 01:43 to 02:23 UTC, SIGNOFF PASS with 29 checks) then wrote
+this build's top figures to the file. Layout: ``runs/release-1.1-top.png``.
 
 4. Own checks
 =============
@@ -185,8 +186,7 @@ power is in its 32 SRAM macros, which hold repair does not touch.
 7. Not checked
 ==============
 
-* The build was not repeated, and the top's figures are not in
-  ``runs/signoff.csv``.
+* The build was not repeated.
 * The top was synthesised at one thread. ``make signoff`` synthesises it
   at eight, and whether that gives the same netlist was not checked.
 * Timing, power and IR figures rest on the kit's typical-only SRAM views

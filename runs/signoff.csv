@@ -35,16 +35,16 @@ hje_top,bench_bist_cycles,5210
 hje_top,bench_probe_latency_cycles,16
 hje_top,bench_tuples_per_cycle,1
 hje_top,bench_walk_step_cycles,3
-hje_top,cell_area_um2,2234.06
+hje_top,cell_area_um2,2224.94
 hje_top,core_area_um2,108446
 hje_top,die_area_um2,109968
 hje_top,excepted_endpoints,438
 hje_top,exceptions,9
-hje_top,hold_slack_ns,0.010603
+hje_top,hold_slack_ns,0.006745
 hje_top,max_delays_ns,1
 hje_top,period_ns,1
-hje_top,power_mw,239.467
-hje_top,setup_slack_ns,0.024866
-hje_top,synth_cells,10196
-hje_top,timed_endpoints,16611
-hje_top,wire_length_um,296734
+hje_top,power_mw,239.308
+hje_top,setup_slack_ns,0.034302
+hje_top,synth_cells,10249
+hje_top,timed_endpoints,16809
+hje_top,wire_length_um,290970

@@ -133,9 +133,6 @@ Closed:
 
 Open:
 
-- `runs/signoff.csv` holds top-15's figures for the top, not release
-  1.1's: no `--record` run was made on the release top, whose record check
-  passed within 2% of them.
 - The release build was made level by level with the stages of `make
   signoff`, not by one `make signoff`, and it was not repeated. Its top was
   synthesised at one thread, where `make signoff` uses eight; whether the
