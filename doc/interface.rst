@@ -161,7 +161,11 @@ A probe that hits a one-node chain and meets no conflict gives its row at most
 holds for a probe alone and for back-to-back probes spread over the four banks.
 Rows can leave at one per cycle while the rows of the oldest probes are ready
 and those probes give at least one row each, since the engine takes up at most
-one probe a cycle for output (Rionegro-HJE Specification, section 4.1).
+one probe a cycle for output (Rionegro-HJE Specification, section 4.1). When
+``m_result_tready`` rises after being low, the rows of a probe that waited for
+a result credit leave at no fewer than three in five cycles, so up to two
+cycles without a row can follow the first rows, and again within that probe's
+rows.
 ``m_result_tready`` may be low for any time, and the engine then stops
 accepting tuples once its buffers fill.
 

@@ -177,16 +177,28 @@ Output producer   in-order retirement, row assembly, ``res_`` register with
                   result credits
 ================  ==============================================================
 
-The output producer issues one row every cycle with no bubble between probes,
-and retires a probe without rows in the same cycle as it issues another row.
-The payload of the oldest probes is read from staging ahead of need, one
-sequence number a cycle, so the row rate holds only while no more sequence
-numbers than rows are retired. A semi or anti join whose hits and misses
-alternate, for example, releases held rows at one every two cycles. A message
-whose sequence number is the oldest not yet retired, with none of its rows
-buffered or in the read pipeline, goes straight to row assembly (the direct
-path), and its credit returns at once. Any other match is written to the match
-buffer of its bank pair, and its credit returns when its row leaves.
+The output producer issues one row every cycle with no bubble between probes
+while a result credit is free, and retires a probe without rows in the same
+cycle as it issues another row. The payload of the oldest probes is read from
+staging ahead of need, one sequence number a cycle, so the row rate holds only
+while no more sequence numbers than rows are retired. A semi or anti join whose
+hits and misses alternate, for example, releases held rows at one every two
+cycles. A message whose sequence number is the oldest not yet retired, with
+none of its rows buffered or in the read pipeline, goes straight to row
+assembly (the direct path), and its match credit returns at once. Any other
+match is written to the match buffer of its bank pair, and its match credit
+returns when its row leaves.
+
+A probe that still waits for a message when the scan reaches it, with nothing
+queued, is parked: the rows of later probes pass into a five-row queue behind
+it, each with its result credit, and its own rows go ahead of them as its
+messages arrive. A result credit is free again three cycles after its row
+leaves the result port, so with the port ready it serves one row in five
+cycles. The queue holds at most five rows, which leaves at least three of the
+eight result credits to the parked probe. When ``m_result_tready`` rises after
+being low with every result credit out, the parked probe's rows are therefore
+issued at no fewer than three in five cycles: up to two cycles without a row
+can follow the first rows at the port, and again within that probe's rows.
 
 4.2 Bank
 --------

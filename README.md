@@ -161,6 +161,12 @@ Open:
   change an output that no test within the interface reaches. The bench
   case that now catches top mutant 94 depends on a three-cycle window of
   the present pipeline.
+- After `m_result_tready` has been low, the rows of a probe that was
+  parked while every result credit was out leave at no fewer than three
+  in five cycles, so up to two cycles without a row can follow the first
+  rows (specification section 4.1, interface section 3.4). The figure was
+  read from the RTL and seen in simulations outside the repository; no
+  bench run checks it.
 - The engine holds 158,702 cells against the 115,000 planned
   (specification section 10.1).
 - `signoff/pending` is empty.
