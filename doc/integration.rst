@@ -46,7 +46,7 @@ of the kit and the chip routes nothing over it.
 
 The signal pins of the engine, by edge and layer, are given in the following
 table. Positions are pin centres from the engine's lower-left corner in the
-final database of release-1.0, as its abstract from ``make handoff`` gives
+final database of release-1.1, as its abstract from ``make handoff`` gives
 them. Every pin sits on the die edge.
 
 ==============  ==================================================  =====  =====  ==========================
@@ -72,7 +72,7 @@ the scan unit's wires should arrive on M6 and M4 at those heights. The result
 pins stand two M4 tracks apart and take 12.7 um of the east edge. The south
 pins keep out of line with the engine's M7 supply straps.
 
-The supply pins are given in the following table (release-1.0).
+The supply pins are given in the following table (release-1.1).
 
 =====  =====  ======  ==========  ==================================  ===================
 Net    Layer  Straps  Width       x                                   y
@@ -153,8 +153,8 @@ with setup +10.5 ps inside the front end and hold +6.7 ps (release-1.1).
 
 The tuple inputs are captured inside the front end, whose registers are
 clocked later than the mean of the table. The top's flow keeps 20 ps of hold
-margin at a partition input pin, and in release-1.0 its ECO placed hold
-buffers ahead of 159 of the front end's tuple input pins.
+margin at a partition input pin, and in release-1.1 its ECO placed one hold
+buffer ahead of each of 8 of the front end's tuple input pins.
 
 4. Resets
 =========
@@ -237,7 +237,7 @@ Its static IR analysis feeds the top's mesh at the bump sites of the die's grid
 over the block, as given in the following table (``signoff/hje_top.toml``).
 Each site is a 16 um pad, modelled as five points 3.2 um apart along the M9
 strap under it, which gives the 225 VDD and 180 VSS points of the analysis of
-release-1.0. The chip's bump map must put a bump of the rail on every listed
+release-1.1. The chip's bump map must put a bump of the rail on every listed
 site, or the IR analysis must be repeated.
 
 =====  ================================  ================================  =====
@@ -249,7 +249,7 @@ VSS    31.08 + 50i um, i = 0..3          50 + 50j um, j = 0..8             36
 
 Inside the engine, the top's M7 straps drop vias onto the partitions' M6
 supply pins, and each partition's own analysis feeds it over those pins (32
-shapes a rail in the bank and 18 in the front end, release-1.0).
+shapes a rail in the bank and 18 in the front end, release-1.1).
 
 6.2 Power and IR drop
 ---------------------
